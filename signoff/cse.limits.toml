@@ -69,3 +69,15 @@ max = 7
 [[goal]]
 figure = "bench_max_restore_latency_cycles"
 max = 6
+
+# OUTLINE
+# Frozen at RTL freeze: core 146.448 x 175.77 um from 48% utilization, with a 5.4 um margin for the supply ring.
+[[goal]]
+figure = "die_area_um2"
+max = 29338
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_height_um / die_width_um"
+min = 1.0
+max = 1.3
