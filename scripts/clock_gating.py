@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 from collections import Counter
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;\s*$", re.S)
@@ -100,7 +101,7 @@ def main():
                 if pin in arguments.outputs and net:
                     drivers[net] = (name, pin)
     except (OSError, NetlistError) as error:
-        print(f"FAIL {arguments.netlist}: {error}")
+        print(f"FAIL {Path(arguments.netlist).name}: {error}")
         return 1
 
     def source(net):
@@ -151,15 +152,15 @@ def main():
                         macro_pins += 1
                         macro_gated += kind == "gate"
     except NetlistError as error:
-        print(f"FAIL {arguments.netlist}: {error}")
+        print(f"FAIL {Path(arguments.netlist).name}: {error}")
         return 1
 
     total = sum(flops.values())
     if total == 0:
-        print(f"FAIL {arguments.netlist}: no flip-flops matching {arguments.flop}")
+        print(f"FAIL {Path(arguments.netlist).name}: no flip-flops matching {arguments.flop}")
         return 1
     if arguments.macro and macro_pins == 0:
-        print(f"FAIL {arguments.netlist}: no clock pins on the memories {' '.join(arguments.macro)}")
+        print(f"FAIL {Path(arguments.netlist).name}: no clock pins on the memories {' '.join(arguments.macro)}")
         return 1
     behind = sum(gated.values())
     print(f"clock_gating registers {total} gated {behind} share {100.0 * behind / total:.1f}% "

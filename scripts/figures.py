@@ -23,7 +23,7 @@ def sections(path):
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
-        raise ReportError(f"{path}: {error.strerror}")
+        raise ReportError(f"{Path(path).name}: {error.strerror}")
     found = {}
     name = None
     for line in lines:
@@ -33,7 +33,7 @@ def sections(path):
         elif name is not None:
             found[name].append(line)
     if "end" not in found:
-        raise ReportError(f"{path}: cut short, no end marker")
+        raise ReportError(f"{Path(path).name}: cut short, no end marker")
     return found
 
 
@@ -134,10 +134,10 @@ def main():
         try:
             gating_lines = gating_file.read_text().splitlines()
         except OSError as error:
-            raise ReportError(f"{gating_file}: {error.strerror}")
+            raise ReportError(f"{gating_file.name}: {error.strerror}")
         gating = GATING_LINE.match(gating_lines[0]) if gating_lines else None
         if not gating:
-            raise ReportError(f"{gating_file}: no clock_gating line")
+            raise ReportError(f"{gating_file.name}: no clock_gating line")
     except ReportError as error:
         print(f"FAIL {error}")
         return 1
