@@ -28,7 +28,7 @@ $(FIGURES)/clock_gating.txt: $(BUILD)/final/cse.v scripts/clock_gating.py
 
 # Each broken case must be rejected with its own message, and the good ones read.
 test-figures:
-	scripts/test_figures.sh $(FIGURES)/tests
+	FIGURE_PYTHON=$(FIGURE_PYTHON) scripts/test_figures.sh $(FIGURES)/tests
 
 # FLOORPLAN PICTURE
 # Geometry from the floorplan database, drawn with KLayout; the band and channels follow from the macros.

@@ -1,5 +1,6 @@
 #!/bin/sh
-# A report case lays its files over the good reports; a netlist case holds a whole cse.v.
+# A report case lays its files over the good reports; a netlist case holds a whole cse.v, and a
+# floorplan case a geometry dump with its floorplan summary.
 set -u
 work=$1
 cases=tests/cases/figures
@@ -10,6 +11,9 @@ for case in $cases/*/; do
     mkdir -p "$work/$name"
     if [ -f "$case/cse.v" ]; then
         output=$(scripts/clock_gating.py "$case/cse.v" --macro fakeregfile_64x64 fakeram7_256x34 2>&1)
+    elif [ -f "$case/floorplan_geometry.txt" ]; then
+        output=$(${FIGURE_PYTHON:-python3} scripts/floorplan_picture.py "$case/floorplan_geometry.txt" \
+            "$case/floorplan.txt" "$work/$name/floorplan.png" "$work/$name/floorplan_small.png" 2>&1)
     else
         cp $cases/reports/timing_*.rpt $cases/reports/clock_gating.txt "$work/$name/"
         find "$case" -maxdepth 1 -type f ! -name expect -exec cp {} "$work/$name/" \;
