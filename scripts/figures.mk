@@ -4,6 +4,8 @@
 FIGURES ?= $(BUILD)/figures
 FIGURE_CORNERS := SS TT FF
 FIGURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+# Without a SPEF each session extracts the final database with the flow's own rules.
+FIGURES_SPEF ?=
 
 .PHONY: figures test-figures floorplan-picture
 
@@ -17,7 +19,8 @@ $(FIGURES)/figures.txt: $(foreach corner,$(FIGURE_CORNERS),$(FIGURES)/timing_$(c
 # The build's final folder has no rule here, so a figure never starts the flow.
 $(FIGURES)/timing_%.rpt: $(BUILD)/final/cse.odb scripts/figures_timing.tcl flow/settings.tcl $(SDC_FILES)
 	mkdir -p $(@D)
-	STAGE_IN=$(BUILD)/final FIGURES_OUT=$(@D) FIGURES_CORNER=$* $(call layout,scripts/figures_timing.tcl) \
+	STAGE_IN=$(BUILD)/final FIGURES_OUT=$(@D) FIGURES_CORNER=$* FIGURES_SPEF=$(FIGURES_SPEF) \
+	    $(call layout,scripts/figures_timing.tcl) \
 	    > $(@D)/log_$* 2>&1 || { tail -20 $(@D)/log_$*; exit 1; }
 
 $(FIGURES)/clock_gating.txt: $(BUILD)/final/cse.v scripts/clock_gating.py
