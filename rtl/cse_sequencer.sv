@@ -79,7 +79,6 @@ module cse_sequencer #(
   logic                 tail;
   logic                 take;
   logic                 finish;
-  logic [1:0]           commands_left;
   logic                 entry_bad [2];
   logic                 needs_ring [2];
   logic                 past_ring [2];
@@ -97,13 +96,14 @@ module cse_sequencer #(
   logic                 restore_busy;
   logic                 restore_grant;
   logic                 restore_entry;
+  logic                 counted [2];
+  logic                 save_waits;
 
   // COMMAND INTAKE
   assign take = cmd_valid && cmd_ready;
   assign tail = entry_valid[head] ? !head : head;
   assign finish = entry_valid[head] && (entry_phase[head] == PHASE_FINISHED);
   assign commands = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
-  assign commands_left = commands - {1'b0, finish};
   assign busy = entry_valid[0] || entry_valid[1];
 
   always_ff @(posedge clock) begin
@@ -116,13 +116,31 @@ module cse_sequencer #(
       bad_command <= 1'b0;
     end else begin
       head <= head ^ finish;
-      cmd_ready <= ctrl_enable && (take ? (commands_left == 2'd0) : (commands_left != 2'd2));
+      cmd_ready <= cmd_valid && !cmd_ready && ctrl_enable && !(counted[0] && counted[1]) && !save_waits;
       cmd_done <= finish;
       save_completed <= finish && !entry_restore[head];
       restore_completed <= finish && entry_restore[head];
       bad_command <= (entry_fresh[0] && entry_bad[0]) || (entry_fresh[1] && entry_bad[1]);
     end
   end
+
+  // COMMANDS COUNTED
+  // A command counts from the cycle after its handshake through its cmd_done cycle, so the entry of a
+  // command whose cmd_done is high still holds its restore flag and warp.
+  always_ff @(posedge clock) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (!reset_n) begin
+        counted[entry] <= 1'b0;
+      end else begin
+        counted[entry] <= entry_valid[entry] || (take && (tail == 1'(entry)));
+      end
+    end
+  end
+
+  // A save of a warp waits on the port while a restore of that warp is counted, because the register
+  // file holds the register that the save's handshake asked for and the restore may still write it.
+  assign save_waits = !cmd_restore && ((counted[0] && entry_restore[0] && (entry_warp[0] == cmd_warp))
+                                       || (counted[1] && entry_restore[1] && (entry_warp[1] == cmd_warp)));
 
   // GRANTS
   // A command waits for one cycle after it is taken, while its count is checked and its area is formed.
