@@ -157,6 +157,7 @@ module cse #(
   logic                        all_issued;
   logic [WORD_BITS-1:0]        refilled;
   logic                        refill_done;
+  logic                        refill_complete;
   logic [7:0]                  credits;
   logic                        expand_read_valid;
   logic [7:0]                  expand_read_index;
@@ -421,6 +422,7 @@ module cse #(
     .all_issued         (all_issued),
     .refilled           (refilled),
     .refill_done        (refill_done),
+    .refill_complete    (refill_complete),
     .credits            (credits)
   );
 
@@ -439,7 +441,7 @@ module cse #(
     .desc_read_index   (expand_read_index),
     .desc_read_data    (expand_read_data),
     .refilled          (refilled),
-    .refill_all        (refill_done),
+    .refill_all        (refill_complete),
     .consumed          (consumed),
     .all_issued        (all_issued),
     .bank_read_valid   (expand_bank_valid),

@@ -68,6 +68,7 @@ module cse_formatter #(
   input  logic                  all_issued,
   output logic [WORD_BITS-1:0]  refilled,
   output logic                  refill_done,
+  output logic                  refill_complete,
   // STATUS
   output logic [7:0]            credits
 );
@@ -513,6 +514,14 @@ module cse_formatter #(
   logic                   accept_clock;
   logic [9:0]             popped;
   logic [9:0]             written;
+  logic [COLUMN_BITS:0]   mask_words;
+  logic [COLUMN_BITS:0]   descriptor_words;
+  logic                   descriptor_counted;
+  logic [WORD_BITS-1:0]   listed_words;
+  logic [WORD_BITS-LANE_BITS-1:0] listed_beats;
+  logic [9:0]             write_beats;
+  logic [9:0]             writes_left;
+  logic                   discard;
   logic [WORD_BITS+1:0]   refill_end [2];
   logic                   room [2];
   logic                   room_ok;
@@ -534,12 +543,12 @@ module cse_formatter #(
       room[step] = (refill_end[step] <= (WORD_BITS+2)'(consumed) + (WORD_BITS+2)'(RING_WORDS));
     end
   end
-  assign payload_finished = restore_drop ? (popped == header_beats) : (written == header_beats);
+  assign payload_finished = (popped == header_beats) && (restore_drop || (written == write_beats));
   assign restore_idle = (restore_state == RESTORE_IDLE);
 
   assign refill_desc_valid = (restore_state == RESTORE_TABLE) && !restore_drop && head_valid && (entries_left != 9'd0);
   assign refill_desc_index = entry_index;
-  assign refill_valid = (restore_state == RESTORE_PAYLOAD) && !restore_drop && head_valid && space_ok;
+  assign refill_valid = (restore_state == RESTORE_PAYLOAD) && !restore_drop && !discard && head_valid && space_ok;
   assign refill_beat = popped[6:0];
   assign refill_data = head_data;
   assign refilled = WORD_BITS'(written) << LANE_BITS;
@@ -589,7 +598,7 @@ module cse_formatter #(
         end
       end
       default: begin
-        pop = head_valid && (restore_drop || space_ok);
+        pop = head_valid && (restore_drop || discard || space_ok);
         if (payload_finished) begin
           restore_state_next = RESTORE_IDLE;
         end
@@ -646,17 +655,75 @@ module cse_formatter #(
     end
   end
 
+  // TABLE WORDS
+  // The words that the descriptors give are summed while the table is taken. The refill writes only the
+  // beats that hold the smaller of this sum and the header's count and drops the rest of the payload, so a
+  // table that disagrees with its header can neither stall the refill nor leave beats on the stream.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      descriptor_counted <= 1'b0;
+    end else begin
+      descriptor_counted <= refill_desc_valid;
+    end
+  end
+
+  always_comb begin
+    mask_words = '0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      mask_words = mask_words + (COLUMN_BITS+1)'(refill_desc_data[unit]);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (refill_desc_valid) begin
+      case (refill_desc_data[DESC_WIDTH-1:DESC_WIDTH-2])
+        2'b01: descriptor_words <= (COLUMN_BITS+1)'(1);
+        2'b10: descriptor_words <= mask_words;
+        default: descriptor_words <= '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (restore_state == RESTORE_HEADER) begin
+      listed_words <= '0;
+    end else if (descriptor_counted) begin
+      listed_words <= listed_words + WORD_BITS'(descriptor_words);
+    end
+  end
+
+  assign listed_beats = (WORD_BITS-LANE_BITS)'(({1'b0, listed_words} + (WORD_BITS+1)'(HALF_UNITS - 1)) >> LANE_BITS);
+
+  // The sum is complete two cycles before the ring can be granted to the restore.
+  always_ff @(posedge clock) begin
+    if (restore_state == RESTORE_WAIT) begin
+      write_beats <= (10'(listed_beats) < header_beats) ? 10'(listed_beats) : header_beats;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (restore_state == RESTORE_WAIT) begin
+      writes_left <= write_beats;
+      discard <= (write_beats == 10'd0);
+    end else if (refill_valid) begin
+      writes_left <= writes_left - 10'd1;
+      discard <= (writes_left == 10'd1);
+    end
+  end
+
   // REFILL PROGRESS
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       popped <= 10'd0;
       written <= 10'd0;
       refill_done <= 1'b0;
+      refill_complete <= 1'b0;
       room_ok <= 1'b0;
     end else if (ring_start) begin
       popped <= 10'd0;
       written <= 10'd0;
       refill_done <= 1'b0;
+      refill_complete <= 1'b0;
       room_ok <= 1'b1;
     end else begin
       if ((restore_state == RESTORE_PAYLOAD) && pop) begin
@@ -670,6 +737,9 @@ module cse_formatter #(
       end
       if ((restore_state == RESTORE_PAYLOAD) && payload_finished) begin
         refill_done <= 1'b1;
+      end
+      if ((restore_state == RESTORE_PAYLOAD) && (written == write_beats)) begin
+        refill_complete <= 1'b1;
       end
     end
   end
