@@ -144,12 +144,26 @@ of 32 words that starts on an odd slot would need two rows of one bank. A half n
      - write-back beat presented on the port from the output buffer
 
 The latency is 3 cycles against the bound of 6. A staging read is issued only when the refill has
-written all of that half's words. The read issue is held by a count of the beats in flight against the
-room in the stages behind the macros, so no stage is overwritten and ``wb_ready`` only stops the output
-buffer. The issue decides from registered state and learns of a write-back handshake one cycle late,
-and the macro output cannot be relied on to hold, so up to six halves can be on their way to the port:
-the bank read register, the lane register and a four-entry output buffer. With two entries, as first
-planned, a restore would run at about 3 cycles a register.
+written all of that half's words. The read address register and the macro output cannot hold, so a
+half that has been issued always reaches the bank read register two cycles later. Behind it every
+stage holds while the next one is full: the bank read register and its word selects hold while the
+lane register cannot move, the lane register holds while the output buffer has four halves, and
+``wb_ready`` stops the output buffer. The issue is held by a count of the halves in flight against
+the six places that can hold (the bank read register, the lane register and the four-entry output
+buffer), so no half is ever overwritten, whatever ``wb_ready`` does.
+
+Six places give full rate. The count is kept from registered state and learns of a write-back
+handshake one cycle late, so at one half a cycle a half is counted for five cycles (address
+register, macro output, bank read register, lane register and output register, with its take seen a
+cycle late). Five halves are then counted whenever the next one is issued, and the issue needs room
+for a sixth. With two buffer entries, as first planned, a restore would run at about 3 cycles a
+register.
+
+When the table disagrees with the header, the refill uses the sum of the descriptors' words, which
+the formatter adds up while it writes the table into the descriptor store. It writes only the beats
+that hold the smaller of the sum and the header's count and then drops the rest of the payload
+without a room check, and the expansion's reads are released once the last written beat is in. The
+sum is complete two cycles before the ring can be granted to the restore.
 
 The one-cycle path runs from the farthest bank's read register through a one-hot 32-to-1 word
 multiplexer (an AND-OR tree) to the lane register. With the bank ring compact around the band, its wire is about 90 um.
@@ -158,7 +172,10 @@ Streams and commands
 --------------------
 
 Two commands can be in the engine. Each has its own descriptor bank for its whole life, so a bank is
-never shared between commands. A save has a ring phase (registers in, payload out) and then a table
+never shared between commands. ``cmd_ready`` is registered from the command on the port, the count of
+commands (which keeps a command through its ``cmd_done`` cycle) and a compare of the presented warp
+with the warps of the restores in the engine. The compare is six bits against two entries, the only
+logic between ``cmd_warp`` and a register. A save has a ring phase (registers in, payload out) and then a table
 phase (table beats and the header from its descriptor bank). A restore has a table phase (header
 check and descriptor refill from the restore stream) and then a ring phase (payload refill and
 expansion). The staging ring has one owner at a time, in command order, and every ring phase starts at
@@ -166,7 +183,7 @@ slot 0 with an empty ring. So a restore's table phase overlaps the save before i
 drains while the next command uses the ring.
 
 The single-port descriptor macro gives one entry a cycle, so a table beat is ready every 15 cycles and
-the restore stream is stalled 15 cycles for each table beat. Table and header beats are single-beat
+the restore stream is stalled 15 cycles for each table beat (28 at ``GRANULE = 64``). Table and header beats are single-beat
 bursts. They go out between payload bursts, never inside one.
 
 Clocking, reset and modes
