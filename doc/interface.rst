@@ -193,6 +193,10 @@ does not fit the descriptor macro. All sizes below follow from ``GRANULE``.
      - ``D = floor(512 / (2 + U))``
      - 15
      - 28
+   * - words in a stream beat
+     - ``P = 512 / GRANULE``
+     - 16
+     - 8
    * - header and table beats, at most
      - ``1 + ceil(256 / D)``
      - 19
@@ -210,7 +214,8 @@ does not fit the descriptor macro. All sizes below follow from ``GRANULE``.
      - 34,816 bytes
      - 34,816 bytes
 
-In the rest of this document a word is one unit of ``GRANULE`` bits and the numbers are given at 32.
+In the rest of this document a word is one unit of ``GRANULE`` bits. Counts of table beats and
+payload beats are given with ``D`` and ``P``, and the other numbers are given at 32.
 
 Register classes
 ----------------
@@ -265,17 +270,17 @@ and all addresses are 40 bits and wrap at 2^40.
    * - 0
      - header beat
    * - 64 + 64 * j
-     - table beat ``j``, for ``j`` from 0 to ``ceil(count / 15) - 1``
+     - table beat ``j``, for ``j`` from 0 to ``ceil(count / D) - 1``
    * - 2048 + 64 * k
-     - payload beat ``k``, for ``k`` from 0 to ``ceil(words / 16) - 1``
+     - payload beat ``k``, for ``k`` from 0 to ``ceil(words / P) - 1``
 
-The payload is the stored words of registers 0 to count-1 in register order, packed without gaps, 16
-words to a beat, word ``16 * k + i`` of the payload in bits ``[32*i+31:32*i]`` of beat ``k``. The
-unused words of the last beat are zero.
+The payload is the stored words of registers 0 to count-1 in register order, packed without gaps, P
+words to a beat, word ``16 * k + i`` of the payload in bits ``[32*i+31:32*i]`` of beat ``k`` (at 32).
+The unused words of the last beat are zero.
 
-Table beat ``j`` holds the descriptors of registers ``15 * j`` to ``15 * j + 14``, register
-``15 * j + e`` in bits ``[34*e+33:34*e]``. Entries beyond the last register and bits ``[511:510]`` are
-zero.
+Table beat ``j`` holds the descriptors of registers ``D * j`` to ``D * j + D - 1``. At 32, register
+``15 * j + e`` lies in bits ``[34*e+33:34*e]``, and at 64 register ``28 * j + e`` in bits
+``[18*e+17:18*e]``. Entries beyond the last register and the bits above the last entry are zero.
 
 The header beat holds:
 
@@ -293,21 +298,33 @@ The header beat holds:
    * - ``[45:32]``
      - payload words
    * - ``[57:48]``
-     - payload beats, ``ceil(words / 16)``
+     - payload beats, ``ceil(words / P)``
    * - all others
      - zero
 
 Commands
 --------
 
-A command is taken when ``cmd_valid`` and ``cmd_ready`` are both high. ``cmd_ready`` is high when
-``CTRL.ENABLE`` is set, the engine is out of reset and fewer than two commands are in the engine. A
-command stays in the engine until its ``cmd_done`` pulse. The engine samples ``SAVE_BASE`` and
-``CTRL.RAW`` when it takes the command, so a later register write changes only later commands.
+A command is taken when ``cmd_valid`` and ``cmd_ready`` are both high. A command is in the engine from
+the cycle after its handshake up to and including its ``cmd_done`` cycle. ``cmd_ready`` is a
+registered decision on the command presented in the cycle before. It is high in cycle ``t`` exactly
+when all of the following held in cycle ``t-1``:
+
+- ``cmd_valid`` was high and no command was taken (``cmd_valid`` and ``cmd_ready`` were not both high).
+- ``CTRL.ENABLE`` was set and the engine was out of reset (see Reset).
+- Fewer than two commands were in the engine.
+- The presented command was not a save of a warp whose restore was in the engine.
+
+So a command is taken in its second cycle on the port at the earliest, and ``cmd_ready`` is low in the
+cycle after every handshake. A save of a warp whose restore is in the engine waits on the port, and it
+is taken no earlier than the second cycle after that restore's ``cmd_done``. The register file can
+therefore read the save's registers from the handshake on, after every write-back of the restore. The
+engine samples ``SAVE_BASE`` and ``CTRL.RAW`` when it takes the command, so a later register write
+changes only later commands.
 
 ``cmd_done`` pulses for exactly one cycle for every command, in the order the commands were taken,
 and never for two commands in the same cycle. A save is complete when its header beat has been sent.
-A restore is complete when its last write-back beat has been taken.
+A restore is complete when its last write-back beat and its last payload beat have both been taken.
 
 A command whose count is 0 or more than 256 is taken, moves no data, sets ``ERROR.BAD_COMMAND`` and
 completes in order.
@@ -327,8 +344,14 @@ index cannot tell the two halves of one register apart, so the register file mus
 register that is pending when the engine is reset (see Reset).
 
 The engine sustains one register every 2 cycles for any mix of classes, provided that ``rr_valid``
-is high and credits come back. ``rr_ready`` falls, for a time, when the staging ring holds more than
-1,920 unsent words.
+is high and credits come back. Throughput is counted from the handshake of register 0's first beat
+to that of the last register's second beat, divided by count.
+
+The staging ring holds ``rr_ready`` low while its fill is above 1,920 words. For cycle ``t`` of a save
+that owns the ring, the fill ``W(t)`` is the number of words stored for the registers whose second
+beat was taken in cycle ``t-6`` or earlier, less 16 for each of the save's payload beats with
+``sv_valid`` high in cycle ``t+1`` or earlier. ``rr_ready`` is low in every cycle with
+``W(t) > 1920``, and the ring does not hold it low in a cycle with ``W(t) <= 1920``.
 
 The save stream carries the payload beats in order, then the table beats in order, then the header
 beat. One beat is sent for each credit (see Save stream).
@@ -359,9 +382,10 @@ Restore
 -------
 
 The restore stream delivers one image, in the layout of the save area: the header beat, the
-``ceil(count / 15)`` table beats, then the payload beats. The engine takes the header as soon as the
-restore starts, then one table beat at most every 15 cycles (``rs_ready`` is low in between), then
-payload beats at up to one a cycle.
+``ceil(count / D)`` table beats, then the payload beats. The engine takes the header as soon as the
+restore starts, then one table beat at most every D cycles (``rs_ready`` is low in between), then
+payload beats at up to one a cycle. The engine always takes exactly the number of payload beats
+that the header gives.
 
 The header is checked against the command. It matches when the format equals ``GRANULE``, the warp
 and the register count equal the command's, the payload words are at most 8,192 and the payload beats
@@ -370,17 +394,26 @@ equal ``ceil(words / 16)``.
 - On a match, the engine writes back registers 0 to count-1 in ascending order, two beats each, lanes
   0 to 15 then lanes 16 to 31, with the register's number on ``wb_index``. A zero register is written
   as zeros, a uniform register as its word in every lane, and a packed register with its words in
-  the lanes that its mask names and zeros elsewhere. It sustains one register every 2 cycles for any
-  class mix, while ``rs_valid`` and ``wb_ready`` are high.
+  the lanes that its mask names and zeros elsewhere. Once the restore's table is in, it sustains one
+  register every 2 cycles for any class mix, while ``rs_valid`` and ``wb_ready`` are high. The table
+  phase of the next restore does not overlap this one, so back-to-back restores of full packed
+  images of 256 registers take about 3.1 cycles a register.
 - On a mismatch, the engine sets ``ERROR.HEADER_MISMATCH`` and drops the image: it takes the number of
-  table beats that the header's count gives (``ceil(count / 15)``, with count as received) and the
+  table beats that the header's count gives (``ceil(count / D)``, with count as received) and the
   number of payload beats that the header gives, writes back nothing and completes the command. An
   image of another warp or size is thus consumed whole, and the stream stays aligned.
 - A descriptor with the reserved class is written back as a zero register and sets
   ``ERROR.RESERVED_CLASS``.
-- When the table's words differ from the header's payload words, ``ERROR.PAYLOAD_LENGTH`` is set at
-  the end of the restore. Registers whose words lie beyond the received payload are written back with
-  undefined data, and the restore still completes.
+- While it takes the table of a matching header, the engine sums the words that the descriptors of
+  registers 0 to count-1 give (the ones of the mask for packed, 1 for uniform, 0 for zero and
+  reserved). When this sum differs from the header's payload words, the engine sets
+  ``ERROR.PAYLOAD_LENGTH`` before the restore's ``cmd_done``. It writes into the staging ring only the
+  payload beats that hold the first ``M`` words, where ``M`` is the smaller of the two counts, and
+  discards the payload beats after them without waiting for room in the ring. It still writes back
+  every register 0 to count-1, two beats each, in order, and completes with ``cmd_done``. A register
+  whose words all lie within the first ``M`` payload words is written back exactly, and a word beyond
+  them has undefined data. A header of up to 8,192 words never stalls the restore, whatever the table
+  gives, and the next restore is exact.
 
 Restores use the restore stream in command order: a restore takes its header only after the older
 restore has taken its last payload beat.
@@ -410,11 +443,14 @@ Ordering between commands
      - the restore takes its header and table while the save runs, and its payload once the save's
        payload has been sent.
    * - a third command
-     - waits on the command port (``cmd_ready`` low) until the oldest command completes. Each command
-       in the engine has its own descriptor store bank, so no command waits for a bank.
+     - waits on the command port (``cmd_ready`` low) and is taken no earlier than the second cycle
+       after the oldest command's ``cmd_done``. Each command in the engine has its own descriptor
+       store bank, so no command waits for a bank.
    * - a save and a restore of the same warp
-     - the restore waits for the save's ``cmd_done``, as above. A save behind a restore of the same
-       warp needs no wait.
+     - a restore behind a save waits for the save's ``cmd_done`` on the restore stream, as above. A
+       save behind a restore of its warp waits on the command port and is taken no earlier than the
+       second cycle after the restore's ``cmd_done``, so the register file presents registers that
+       the restore has written.
    * - register-port writes during a command
      - ``SAVE_BASE`` and ``CTRL.RAW`` count from the next command taken. Clearing ``CTRL.ENABLE`` stops
        new commands only.
@@ -441,9 +477,12 @@ Register port
 
 The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` and holds them until
 ``csr_ack``. The request passes the port registers first, so the engine raises ``csr_ack`` for one cycle,
-the second cycle after the request is first presented, with the read data on ``csr_rdata``. A write
-takes effect in the cycle of its acknowledge. The requester may present the next request in the cycle
-after ``csr_ack``. Every address is acknowledged. Addresses not in the table read 0 and
+the second cycle after the request is first presented, with the read data on ``csr_rdata``. A request
+presented in cycle E2 or earlier after a reset (see Reset) is acknowledged in cycle E4. A write
+takes effect in the cycle of its acknowledge and applies once, although the request is held through
+that cycle, so a held write of 1 to an ``ERROR`` bit never clears a flag that is set in the
+acknowledge cycle or later.
+The requester may present the next request in the cycle after ``csr_ack``. Every address is acknowledged. Addresses not in the table read 0 and
 ignore writes, and writes to read-only fields are ignored.
 
 .. list-table::
@@ -530,14 +569,26 @@ reset, so a reset of the engine alone is a reset of all of it.
 - Every command in the engine is dropped without ``cmd_done``. All pointers, counts, the credit count,
   ``CTRL``, ``SAVE_BASE``, ``ERROR`` and the counters return to zero. SRAM contents are kept but are
   not used again.
-- From the third rising edge with ``rst_n`` low until the second rising edge after ``rst_n`` returns
-  high, ``rr_ready``, ``rs_ready``, ``cmd_ready``, ``csr_ack``, ``sv_valid``, ``wb_valid`` and
+Cycles are named by the rising edge that starts them. E1 is the first rising edge that samples
+``rst_n`` high, and cycle E0, in which ``rst_n`` is first high again, ends at E1. The engine is in
+reset from the cycle that starts at the second rising edge with ``rst_n`` low through cycle E1, and out
+of reset from cycle E2 on.
+
+- In every cycle from the one that starts at the third rising edge with ``rst_n`` low through cycle
+  E2, ``rr_ready``, ``rs_ready``, ``cmd_ready``, ``csr_ack``, ``sv_valid``, ``wb_valid`` and
   ``cmd_done`` are low. A transfer taken in the first two cycles of a reset is lost with the rest of the
   engine's state.
 - From the same edge on, ``sv_first``, ``sv_last``, ``sv_addr`` and ``wb_index`` are 0 until the first
   beat of their port. ``sv_data``, ``wb_data`` and ``csr_rdata`` are qualified by their valid or
   acknowledge only.
-- A credit sampled in the first cycle after ``rst_n`` returns high is counted.
+- A register request presented in cycle E2 or earlier, during the reset included, is acknowledged in
+  cycle E4. A request first presented in cycle E3 or later is acknowledged in the second cycle after it.
+- ``CTRL.ENABLE`` is clear after reset, so ``cmd_ready`` is first high in cycle E5, when a write that
+  sets ``CTRL.ENABLE`` is presented in cycle E2 or earlier and a command is presented in cycle E4 or
+  earlier. ``rr_ready`` is high no earlier than the fifth cycle after the handshake of a save, so
+  not before cycle E10.
+- A credit is counted when ``sv_credit`` is sampled high at E1 or a later edge, that is, from cycle E0
+  on. A credit sampled at an earlier edge is not counted.
 - The engine's peers share ``rst_n``. While it is low, the register file withdraws ``rr_valid`` and
   holds no beat across the reset, the save stream receiver returns no credit, and the restore stream
   source drops its pending image and outstanding fetches and presents nothing. After reset each
