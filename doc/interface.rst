@@ -481,9 +481,8 @@ the second cycle after the request is first presented, with the read data on ``c
 presented in cycle E2 or earlier after a reset (see Reset) is acknowledged in cycle E4. A write
 takes effect in the cycle of its acknowledge and applies once, although the request is held through
 that cycle, so a held write of 1 to an ``ERROR`` bit never clears a flag that is set in the
-acknowledge cycle or later.
-The requester may present the next request in the cycle after ``csr_ack``. Every address is acknowledged. Addresses not in the table read 0 and
-ignore writes, and writes to read-only fields are ignored.
+acknowledge cycle or later. The requester may present the next request in the cycle after
+``csr_ack``. Every address is acknowledged. Addresses not in the table read 0 and ignore writes, and writes to read-only fields are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -566,14 +565,14 @@ Reset
 ``rst_n`` is sampled by ``core_clk``. It must stay low for at least 4 rising edges. The engine has one
 reset, so a reset of the engine alone is a reset of all of it.
 
-- Every command in the engine is dropped without ``cmd_done``. All pointers, counts, the credit count,
-  ``CTRL``, ``SAVE_BASE``, ``ERROR`` and the counters return to zero. SRAM contents are kept but are
-  not used again.
 Cycles are named by the rising edge that starts them. E1 is the first rising edge that samples
 ``rst_n`` high, and cycle E0, in which ``rst_n`` is first high again, ends at E1. The engine is in
 reset from the cycle that starts at the second rising edge with ``rst_n`` low through cycle E1, and out
 of reset from cycle E2 on.
 
+- Every command in the engine is dropped without ``cmd_done``. All pointers, counts, the credit count,
+  ``CTRL``, ``SAVE_BASE``, ``ERROR`` and the counters return to zero. SRAM contents are kept but are
+  not used again.
 - In every cycle from the one that starts at the third rising edge with ``rst_n`` low through cycle
   E2, ``rr_ready``, ``rs_ready``, ``cmd_ready``, ``csr_ack``, ``sv_valid``, ``wb_valid`` and
   ``cmd_done`` are low. A transfer taken in the first two cycles of a reset is lost with the rest of the
