@@ -45,8 +45,8 @@
       "+test=workload",
       "+test=classes +seed=2",
       "+test=ring +seed=3",
-      "+test=stalls +seed=4",
-      "+test=stalls +seed=11",
+      "+test=stalls +seed=4 +sram_fill=random",
+      "+test=stalls +seed=11 +sram_fill=random",
       "+test=b2b_free +seed=5",
       "+test=b2b_held +seed=6",
       "+test=csr +seed=7",

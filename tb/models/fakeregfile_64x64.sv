@@ -19,6 +19,17 @@ module fakeregfile_64x64 (
 
   initial bank = cse_trace_pkg::register_bank($sformatf("%m"));
 
+  // START STATE
+  // With +sram_fill=random the contents start as noise, as after power-up, instead of the simulator's start.
+  initial begin
+    string fill;
+    if ($value$plusargs("sram_fill=%s", fill) && fill == "random") begin
+      for (int row = 0; row < 64; row++) begin
+        mem[row] = {$urandom(), $urandom()};
+      end
+    end
+  end
+
   // WRITE PORT
   always @(posedge wclk) begin
     if (wen_in) begin
