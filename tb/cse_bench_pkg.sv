@@ -56,11 +56,17 @@ package cse_bench_pkg;
     bit              header_seen;
     longint          header_edge = -1;
     bit              overtaken;        // a younger save wrote the same area before this one completed
+    bit              from_file;        // registers read from the register file model at the handshake
+    vreg_t           restored[$];      // what the restore ahead of it wrote back
+    bench_cmd        behind;           // that restore
 
     // restore
     bit              from_memory;
     beat_t           rs_beats[$];
     int              rs_pos;
+    longint          rs_hs[$];         // handshake edge of each stream beat
+    int              stall_offset = -1; // write-back stall, in edges after the first payload beat
+    int              stall_length;
     bit              source_started;
     longint          first_payload_edge = -1;
     restore_plan     plan;
@@ -96,6 +102,7 @@ package cse_bench_pkg;
     bit          done;
     bit          lost;
     longint      start_edge;
+    longint      ack_edge = -1;
   endclass
 
   class cse_bench;
@@ -238,10 +245,6 @@ package cse_bench_pkg;
     logic [511:0] wb_prev_data;
     logic [7:0]   wb_prev_index;
 
-    // command port
-    longint engine_count_changed = 0;
-    bit     enable_prev = 0;
-
     // figures
     real    worst_save_rate = -1.0;
     real    worst_restore_rate = -1.0;
@@ -257,6 +260,23 @@ package cse_bench_pkg;
 
     // the register port stalled with the staging ring nearly full
     bit     rr_stall_seen = 0;
+
+    // register file behind the read and write-back ports, by warp and register
+    vreg_t  reg_file[int];
+
+    // wb_ready as sampled at each edge
+    bit     wb_ready_at[longint];
+
+    // command port as sampled at the edge before
+    bit     cmd_rule_on = 1;
+    bit     cmd_prev_allowed = 0;
+    bit     cmd_prev_valid = 0;
+    int     cmd_rule_misses = 0;
+    longint cmd_rule_first_miss = -1;
+
+    // write-back timing, worst margin seen against the bound
+    int     wb_late_worst = -1000;
+    int     wb_late_misses = 0;
 
     // RANDOM
     function int chance(int pct);
@@ -796,6 +816,88 @@ package cse_bench_pkg;
       end
     endfunction
 
+    // WRITE-BACK TIMING
+    // A half register is written back no later than WB_BOUND edges after the handshake of the stream beat that
+    // completes its words, once wb_ready is high and the half before it has been taken. The beat sits in the
+    // input register one edge after its handshake, the refill writes it to the banks at the next edge, the
+    // expansion reads the half no earlier than the cycle after that write, and the specification bounds the
+    // read to the write-back port at 6 cycles, so 1 + 1 + 1 + 6 = 9 cycles to the beat and one more edge to its
+    // handshake. A register's descriptor is counted as in from 15 cycles after its table beat, the spacing the
+    // specification gives between table beats.
+    localparam int WB_BOUND = 10;
+    localparam int TABLE_SETTLE = 15;
+
+    function longint half_inputs(bench_cmd c, int k);
+      restore_plan p;
+      int     i, h, first, words, last_word, beat;
+      longint edge_in;
+      p = c.plan;
+      i = k / 2;
+      h = k % 2;
+      edge_in = c.rs_hs[1 + i / descriptors_per_beat(GRANULE)] + TABLE_SETTLE;
+      first = p.first_word[i];
+      words = 0;
+      case (p.cls[i])
+        CLASS_UNIFORM: words = 1;
+        CLASS_PACKED: begin
+          words = $countones(p.mask[i][15:0]);
+          if (h == 1) begin
+            first += words;
+            words = $countones(p.mask[i][31:16]);
+          end
+        end
+        default: words = 0;
+      endcase
+      if (words == 0) return edge_in;
+      last_word = first + words - 1;
+      beat = last_word / words_per_beat(GRANULE);
+      if (beat >= p.take_payload) beat = p.take_payload - 1;
+      if (beat >= 0 && c.rs_hs[1 + p.take_table + beat] > edge_in) edge_in = c.rs_hs[1 + p.take_table + beat];
+      return edge_in;
+    endfunction
+
+    function void check_write_back_timing(bench_cmd c);
+      for (int k = 1; k < 2 * c.count; k++) begin
+        longint ready_edge, inputs_edge, limit;
+        bit     steady;
+        ready_edge = c.wb_hs[k - 1] + 1;
+        while (ready_edge < c.wb_hs[k] && !(wb_ready_at.exists(ready_edge) && wb_ready_at[ready_edge])) ready_edge++;
+        inputs_edge = half_inputs(c, k);
+        limit = (inputs_edge + WB_BOUND > ready_edge) ? inputs_edge + WB_BOUND : ready_edge;
+        steady = 1;
+        for (longint e = ready_edge; e <= limit && e <= c.wb_hs[k]; e++)
+          if (!(wb_ready_at.exists(e) && wb_ready_at[e])) steady = 0;
+        if (!steady) continue;
+        if (int'(c.wb_hs[k] - inputs_edge) > wb_late_worst && c.wb_hs[k] > ready_edge)
+          wb_late_worst = int'(c.wb_hs[k] - inputs_edge);
+        if (c.wb_hs[k] > limit) begin
+          wb_late_misses++;
+          if (wb_late_misses <= 5)
+            fail($sformatf("restore %0d register %0d half %0d taken at edge %0d, %0d edges after its words and descriptor were in, %0d after wb_ready and the half before; the bound is %0d",
+                           c.id, k / 2, k % 2, c.wb_hs[k], c.wb_hs[k] - inputs_edge, c.wb_hs[k] - ready_edge, WB_BOUND));
+        end
+      end
+    endfunction
+
+    // SAVE BEHIND A RESTORE OF ITS WARP
+    function void check_file_save(bench_cmd c);
+      int differ, first;
+      if (c.behind == null || c.restored.size() != c.count) return;
+      if (c.behind.done_edge < 0 || c.taken_edge <= c.behind.done_edge)
+        fail($sformatf("save %0d of warp %0d taken at edge %0d, before the cmd_done of restore %0d of its warp (edge %0d)",
+                       c.id, c.warp, c.taken_edge, c.behind.id, c.behind.done_edge));
+      differ = 0;
+      first = -1;
+      foreach (c.regs[i])
+        if (c.regs[i] != c.restored[i]) begin
+          differ++;
+          if (first < 0) first = i;
+        end
+      if (differ > 0)
+        fail($sformatf("save %0d of warp %0d stored %0d of %0d registers other than the restore wrote back, first register %0d",
+                       c.id, c.warp, differ, c.count, first));
+    endfunction
+
     // COMPLETION
     function void complete(bench_cmd c);
       c.done_edge = edge_now;
@@ -816,6 +918,7 @@ package cse_bench_pkg;
             fail($sformatf("save %0d done with %0d payload and %0d table beats", c.id, c.payload_seen, c.table_seen));
           if (!c.overtaken) check_saved_image(c);
         end
+        if (c.from_file) check_file_save(c);
         exp_saves++;
         exp_regs_saved += c.count;
         exp_words_saved += c.image.payload_words();
@@ -852,6 +955,8 @@ package cse_bench_pkg;
             fail($sformatf("restore %0d took %0.3f cycles a register, more than 2", c.id, rate));
         end
         if (figures_on && c.plan.match && c.wb_present.size() == 2 * c.count) restore_latency(c);
+        if (c.plan.match && c.wb_hs.size() == 2 * c.count && c.rs_hs.size() == c.rs_beats.size())
+          check_write_back_timing(c);
       end
     endfunction
 
@@ -898,10 +1003,16 @@ package cse_bench_pkg;
 
     // EDGE PROCESSING
     function void sample_edge();
-      longint e;
-      bit     ignore;
+      longint   e;
+      bit       ignore;
+      bit       taken_now;
+      bench_cmd done_now;
       e = edge_now;
       ignore = reset_ignore_at(e);
+      taken_now = cmd_valid && cmd_ready === 1'b1;
+      done_now = null;
+      wb_ready_at[e] = wb_ready;
+      if (!ignore) check_cmd_ready_rule(e);
 
       if (reset_low_at(e) && !reset_low_at(e - 1)) drop_everything();
       if (e == rst_first + rst_length) first_cycle_inputs = {cmd_valid, csr_req, rr_valid, rs_valid, sv_credit};
@@ -925,12 +1036,49 @@ package cse_bench_pkg;
         if (cmd_done === 1'b1) begin
           last_progress = e;
           if (engine_q.size() == 0) fail("cmd_done with no command in the engine");
-          else complete(engine_q.pop_front());
+          else begin
+            done_now = engine_q.pop_front();
+            complete(done_now);
+          end
         end
         check_ready_rules(e);
       end
+      cmd_prev_allowed = cmd_allowed(e, taken_now, done_now);
+      cmd_prev_valid = cmd_valid;
       if (sv_credit) credits_granted++;
       process_trace();
+    endfunction
+
+    // COMMAND PORT RULE
+    // cmd_ready is the engine's decision on the command presented in the cycle before. It is high exactly when
+    // that command was valid and not taken, CTRL.ENABLE was set, the engine was out of reset, fewer than two
+    // commands were in the engine and the command was not a save of a warp whose restore was in the engine. A
+    // command is in the engine from the cycle after its handshake up to and including its cmd_done cycle.
+    function bit cmd_allowed(longint e, bit taken_now, bench_cmd done_now);
+      int in_engine;
+      bit blocked;
+      if (cmd_valid !== 1'b1 || taken_now || !ctrl_shadow[0] || reset_settling_at(e)) return 0;
+      in_engine = 0;
+      blocked = 0;
+      foreach (engine_q[i]) begin
+        if (engine_q[i].taken_edge >= e) continue;
+        in_engine++;
+        if (engine_q[i].restore && engine_q[i].warp == int'(cmd_warp) && !cmd_restore) blocked = 1;
+      end
+      if (done_now != null) begin
+        in_engine++;
+        if (done_now.restore && done_now.warp == int'(cmd_warp) && !cmd_restore) blocked = 1;
+      end
+      return in_engine < 2 && !blocked;
+    endfunction
+
+    function void check_cmd_ready_rule(longint e);
+      if (!cmd_rule_on || cmd_ready === cmd_prev_allowed) return;
+      cmd_rule_misses++;
+      if (cmd_rule_first_miss < 0) cmd_rule_first_miss = e;
+      if (cmd_rule_misses <= 3)
+        fail($sformatf("cmd_ready %b, expected %b from the cycle before: cmd_valid %b there, ENABLE %b, engine %s",
+                       cmd_ready, cmd_prev_allowed, cmd_prev_valid, ctrl_shadow[0], describe_engine()));
     endfunction
 
     function void sample_register_port(longint e);
@@ -974,6 +1122,7 @@ package cse_bench_pkg;
       if (c.taken_edge < 0) fail($sformatf("restore beat taken before restore %0d was taken", c.id));
       if (c.rs_pos == 1 + c.plan.take_table && c.first_payload_edge < 0) c.first_payload_edge = e;
       if (rs_gap_max > 0) rs_hold_until = e + $urandom_range(rs_gap_max, rs_gap_min);
+      c.rs_hs.push_back(e);
       c.rs_pos++;
       if (c.rs_pos == c.rs_beats.size()) void'(src_q.pop_front());
     endfunction
@@ -1031,6 +1180,7 @@ package cse_bench_pkg;
                            16 * h + lane, wb_data[32 * lane +: 32], exp[32 * lane +: 32]));
           end
         end
+        file_write(c.warp, int'(wb_index), h, wb_data);
         c.wb_hs.push_back(e);
         c.wb_seen++;
       end
@@ -1061,9 +1211,36 @@ package cse_bench_pkg;
       take_save_beat(a, sv_data, sv_first, sv_last);
     endfunction
 
+    // REGISTER FILE MODEL
+    function vreg_t file_read(int warp, int index);
+      return reg_file.exists(256 * warp + index) ? reg_file[256 * warp + index] : '0;
+    endfunction
+
+    function void file_write(int warp, int index, int half, logic [511:0] data);
+      vreg_t r;
+      r = file_read(warp, index);
+      if (half == 0) r[511:0] = data;
+      else r[1023:512] = data;
+      reg_file[256 * warp + index] = r;
+    endfunction
+
+    // The register file presents what it holds at the handshake and keeps those beats until they are taken.
+    function void file_snapshot(bench_cmd c);
+      bench_cmd fresh;
+      vreg_q_t  regs;
+      for (int i = 0; i < c.count; i++) regs.push_back(file_read(c.warp, i));
+      fresh = save_cmd(c.warp, regs);
+      c.regs = fresh.regs;
+      c.rf_data = fresh.rf_data;
+      c.rf_index = fresh.rf_index;
+      c.rf_reg = fresh.rf_reg;
+      c.rf_half = fresh.rf_half;
+    endfunction
+
     function void take_command(bench_cmd c, longint e);
       c.taken_edge = e;
       c.raw = ctrl_shadow[1];
+      if (c.from_file && !c.bad) file_snapshot(c);
       if (!c.restore) c.base = base_shadow;
       c.area = area_address(c.base, c.warp);
       if (!c.restore && !c.bad) begin
@@ -1126,6 +1303,7 @@ package cse_bench_pkg;
           if (e != csr_cur.start_edge + 2 && !reset_settling_at(csr_cur.start_edge))
             fail($sformatf("csr_ack %0d cycles after its request, expected 2", e - csr_cur.start_edge));
           csr_cur.rdata = csr_rdata;
+          csr_cur.ack_edge = e;
           csr_cur.done = 1;
           if (csr_cur.write) apply_csr_write(csr_cur);
           csr_cur = null;
@@ -1175,7 +1353,6 @@ package cse_bench_pkg;
     function void check_ready_rules(longint e);
       bit     taking;
       longint unsigned in_ring;
-      int     count_now;
 
       if (rr_ready === 1'b1) begin
         taking = 0;
@@ -1194,17 +1371,6 @@ package cse_bench_pkg;
         end
       end
 
-      count_now = engine_q.size();
-      if ((cmd_valid && cmd_ready === 1'b1) || cmd_done === 1'b1 || ctrl_shadow[0] != enable_prev)
-        engine_count_changed = e;
-      enable_prev = ctrl_shadow[0];
-      if (!reset_settling_at(e) && e > engine_count_changed + 3 && e > ctrl_changed_edge + 3) begin
-        if (cmd_ready !== 1'b1 && ctrl_shadow[0] && count_now < 2)
-          fail($sformatf("cmd_ready low with ENABLE set and %0d commands in the engine", count_now));
-        if (cmd_ready === 1'b1 && (!ctrl_shadow[0] || count_now >= 2))
-          fail($sformatf("cmd_ready high with ENABLE %0d and %0d commands in the engine: %s", ctrl_shadow[0], count_now,
-                         describe_engine()));
-      end
 
       in_ring = 0;
       foreach (engine_q[i])
@@ -1267,6 +1433,14 @@ package cse_bench_pkg;
 
       // write-back sink
       wb_ready = (e + 1 >= wb_hold_until) && chance(wb_ready_pct);
+      foreach (engine_q[i]) begin
+        bench_cmd r;
+        longint   stall;
+        r = engine_q[i];
+        if (!r.restore || r.stall_offset < 0 || r.first_payload_edge < 0) continue;
+        stall = r.first_payload_edge + r.stall_offset;
+        if (e + 1 >= stall && e + 1 < stall + r.stall_length) wb_ready = 1'b0;
+      end
 
       // save stream receiver
       if (resetting) begin
@@ -1325,6 +1499,7 @@ package cse_bench_pkg;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("period_ns=%f", period_ns));
+      void'($value$plusargs("cmd_rule=%d", cmd_rule_on));
       void'($urandom(seed));
       power_reset = 6;
       if (test_name == "reset") power_reset = 4;
@@ -1739,6 +1914,25 @@ package cse_bench_pkg;
       wait_idle();
       rs_gap_max = 0;
       check_counters("slow restore source");
+
+      // write-back stalls of 1 to 8 cycles in a full-rate restore, from 12 consecutive start edges each
+      rs_gap_min = 0;
+      for (int length = 1; length <= 8; length++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          save_image img;
+          bench_cmd  r;
+          regs = regs_mix(24, (length + offset) % 3);
+          img = build_image(regs, length, 0, GRANULE, 0);
+          r = restore_image_cmd(length, regs.size(), image_beats(img));
+          r.expect_regs = regs;
+          r.stall_offset = offset;
+          r.stall_length = length;
+          issue(r);
+          while (cmd_q.size() > 1) tick();
+        end
+      end
+      wait_idle();
+      check_counters("write-back stalls");
       check_idle_status("stalls");
     endtask
 
@@ -2022,8 +2216,57 @@ package cse_bench_pkg;
       wait_idle();
       check_counters("bad commands");
       csr_wr(CSR_ERROR, 32'h1F);
+
+      // consistent headers against tables that sum below, to and above their payload words
+      regs = regs_random(40);
+      img = build_image(regs, 55, 0, GRANULE, 0);
+      length_round(55, regs, img.payload_words() + 37);
+      length_round(55, regs, img.payload_words());
+      length_round(55, regs, img.payload_words() > 50 ? img.payload_words() - 50 : 1);
+      length_round(55, regs, 8192);
+      regs = regs_of_kind(200, KIND_DENSE);
+      length_round(56, regs, 8192);
+      check_counters("table against header");
+      csr_wr(CSR_ERROR, 32'h1F);
       check_counters("end");
       check_idle_status("end");
+    endtask
+
+    // The header keeps its words and beats consistent, the table is the registers' own, and the payload has
+    // exactly the header's beats. A normal image of the same registers follows to show the stream aligned.
+    localparam int LENGTH_SLACK = 16;
+
+    task length_round(int warp, vreg_q_t regs, int words);
+      save_image   img;
+      beat_q_t     beats;
+      bench_cmd    r, next;
+      logic [31:0] v;
+      int          beats_in_header;
+      img = build_image(regs, warp, 0, GRANULE, 0);
+      beats_in_header = payload_beats(GRANULE, words);
+      beats.push_back(make_header(GRANULE, warp, regs.size(), words, beats_in_header));
+      foreach (img.table_beats_q[j]) beats.push_back(img.table_beats_q[j]);
+      for (int k = 0; k < beats_in_header; k++) beats.push_back(k < img.payload.size() ? img.payload[k] : random_beat());
+      r = restore_image_cmd(warp, regs.size(), beats);
+      r.expect_regs = regs;
+      issue(r);
+      next = restore_image_cmd(warp, regs.size(), image_beats(img));
+      next.expect_regs = regs;
+      issue(next);
+      wait_done(r);
+      csr_rd(CSR_ERROR, v);
+      if (v !== ((words != img.payload_words()) ? {27'h0, ERR_LENGTH} : 32'h0))
+        fail($sformatf("ERROR 0x%08h after a restore of %0d table words under a header of %0d, PAYLOAD_LENGTH expected %0d",
+                       v, img.payload_words(), words, words != img.payload_words()));
+      // At full rate the write-back takes 2 cycles a register and the stream one cycle a payload beat, and
+      // each can wait on the other at most for the length of the other, so their sum bounds the restore.
+      if (r.first_payload_edge >= 0 && r.done_edge - r.first_payload_edge > 2 * regs.size() + beats_in_header + LENGTH_SLACK)
+        fail($sformatf("restore %0d of %0d registers and %0d payload beats completed %0d cycles after its first payload beat, bound %0d",
+                       r.id, regs.size(), beats_in_header, r.done_edge - r.first_payload_edge,
+                       2 * regs.size() + beats_in_header + LENGTH_SLACK));
+      wait_done(next);
+      csr_wr(CSR_ERROR, 32'h1F);
+      wait_idle();
     endtask
 
     // RESETS
@@ -2154,8 +2397,70 @@ package cse_bench_pkg;
       enable();
       pair(20, regs_of_kind(256, KIND_DENSE));
       wait_idle();
+      check_counters("end of traffic");
+      check_idle_status("end of traffic");
+
+      minimum_reset(0);
+      minimum_reset(1);
       check_counters("end");
       check_idle_status("end");
+    endtask
+
+    // MINIMUM RESET
+    // Edges are counted from E1, the first rising edge that samples rst_n high, and a cycle is named by the
+    // edge that starts it. A register request presented before E2 is acknowledged in the cycle that starts at
+    // edge E(RESET_ACK_CYCLE), as if it had been presented in the cycle that starts at E2.
+    localparam int RESET_ACK_CYCLE = 4;
+
+    function longint reset_cycle_sample(int n);
+      return rst_first + rst_length + longint'(n);
+    endfunction
+
+    task minimum_reset(bit late);
+      csr_op    read, write;
+      bench_cmd s;
+      longint   expect_ack, rr_first;
+      wait_idle();
+      rst_first = edge_now + 2;
+      rst_length = 4;
+      while (edge_now < rst_first + 2) tick();
+      read = new;
+      read.addr = CSR_ID;
+      write = new;
+      write.write = 1;
+      write.addr = CSR_CTRL;
+      write.wdata = 32'h1;
+      if (late) while (edge_now < rst_first + rst_length - 1) tick();
+      csr_q.push_back(read);
+      csr_q.push_back(write);
+      s = save_cmd(21 + late, regs_random(12));
+      s.early = 1;
+      issue(s);
+      rr_first = -1;
+      while (s.taken_edge < 0 && edge_now < rst_first + 60) begin
+        tick();
+        if (rr_ready === 1'b1 && rr_first < 0) rr_first = edge_now;
+      end
+      if (read.start_edge != rst_first + rst_length + late)
+        fail($sformatf("bench: register read first presented at edge %0d, reset released at edge %0d", read.start_edge,
+                       rst_first + rst_length));
+      expect_ack = reset_cycle_sample(RESET_ACK_CYCLE);
+      if (read.ack_edge != expect_ack)
+        fail($sformatf("register read presented before E2 acknowledged in the cycle of edge E%0d, expected E%0d",
+                       read.ack_edge - (rst_first + rst_length), RESET_ACK_CYCLE));
+      if (read.rdata !== 32'h4353_0020) fail($sformatf("ID reads 0x%08h in the first read after reset", read.rdata));
+      if (write.start_edge != read.ack_edge + 1 || write.ack_edge != write.start_edge + 2)
+        fail($sformatf("CTRL write after reset presented at edge %0d and acknowledged at %0d", write.start_edge,
+                       write.ack_edge));
+      // ENABLE is set in the write's acknowledge cycle, and cmd_ready follows one cycle later for the held save
+      if (s.taken_edge != write.ack_edge + 1)
+        fail($sformatf("save held since reset taken in the cycle of edge E%0d, expected E%0d after the CTRL write",
+                       s.taken_edge - (rst_first + rst_length), write.ack_edge + 1 - (rst_first + rst_length)));
+      if (rr_first >= 0 && rr_first <= s.taken_edge)
+        fail($sformatf("rr_ready high at edge %0d, before the save was taken at %0d", rr_first, s.taken_edge));
+      wait_idle();
+      issue(restore_cmd(21 + late, 12));
+      wait_idle();
     endtask
 
     // ORDERING BETWEEN COMMANDS
@@ -2219,7 +2524,37 @@ package cse_bench_pkg;
       issue(restore_cmd(20, 60));
       wait_idle();
       check_counters("order");
+
+      // a save presented right behind a restore of its warp
+      // The save must wait on the port until the restore has completed, because the register file presents
+      // what it holds at the save's handshake.
+      file_round(24, 1, 0);
+      file_round(25, 20, 0);
+      file_round(26, 256, 0);
+      file_round(27, 60, 1);
+      wait_idle();
+      check_counters("save behind a restore of its warp");
       check_idle_status("order");
+    endtask
+
+    task file_round(int warp, int count, bit other_first);
+      vreg_q_t   regs;
+      save_image img;
+      bench_cmd  r, s;
+      for (int i = 0; i < count; i++) reg_file[256 * warp + i] = reg_of_kind(KIND_DENSE);
+      regs = regs_random(count);
+      img = build_image(regs, warp, 0, GRANULE, 0);
+      if (other_first) issue(save_cmd(warp + 8, regs_random(count)));
+      r = restore_image_cmd(warp, count, image_beats(img));
+      r.expect_regs = regs;
+      issue(r);
+      s = save_cmd(warp, regs);
+      s.from_file = 1;
+      s.restored = regs;
+      s.behind = r;
+      issue(s);
+      issue(restore_cmd(warp, count));
+      wait_idle();
     endtask
 
     task run_test();
@@ -2241,6 +2576,11 @@ package cse_bench_pkg;
     task finish_run();
       wait_idle();
       tick(8);
+      if (cmd_rule_misses > 3)
+        fail($sformatf("cmd_ready differed from the command port rule in %0d cycles, the first at edge %0d", cmd_rule_misses,
+                       cmd_rule_first_miss));
+      if (wb_late_misses > 5) fail($sformatf("%0d write-back beats later than the bound in all", wb_late_misses));
+      $display("cse_tb: worst write-back %0d edges after its inputs", wb_late_worst);
       if (latency_pending.size() > 0) settle_latencies();
       if (figures_on) begin
         if (worst_save_rate >= 0.0) $display("FIGURE save_cycles_per_register %0.3f", worst_save_rate);
