@@ -67,6 +67,7 @@ package cse_bench_pkg;
     longint          rs_hs[$];         // handshake edge of each stream beat
     int              stall_offset = -1; // write-back stall, in edges after the first payload beat
     int              stall_length;
+    int              held;             // edges a write-back beat of it waited for wb_ready
     bit              source_started;
     longint          first_payload_edge = -1;
     restore_plan     plan;
@@ -1159,6 +1160,7 @@ package cse_bench_pkg;
       end
       // a beat sampled at an edge has been on the port since the edge before
       if (c.wb_present.size() == c.wb_seen) c.wb_present.push_back(e - 1);
+      if (!wb_ready) c.held++;
       if (wb_ready) begin
         int i, h;
         last_progress = e;
@@ -1847,6 +1849,8 @@ package cse_bench_pkg;
     // STALLS
     task test_stalls();
       bench_cmd s0, s1, r0, r1;
+      bench_cmd stalled[$];
+      int       held_restores;
       vreg_q_t  regs;
       start_run();
       set_base(random_base());
@@ -1915,10 +1919,13 @@ package cse_bench_pkg;
       rs_gap_max = 0;
       check_counters("slow restore source");
 
-      // write-back stalls of 1 to 8 cycles in a full-rate restore, from 12 consecutive start edges each
+      // write-back stalls of 1 to 8 cycles in a full-rate restore, from 20 consecutive start edges each
+      // The start edges run from the first payload beat, before the first write-back beat, into the steady
+      // state, so the stall meets every fill level of the expansion pipeline.
       rs_gap_min = 0;
+      stalled.delete();
       for (int length = 1; length <= 8; length++) begin
-        for (int offset = 0; offset < 12; offset++) begin
+        for (int offset = 0; offset < 20; offset++) begin
           save_image img;
           bench_cmd  r;
           regs = regs_mix(24, (length + offset) % 3);
@@ -1927,11 +1934,16 @@ package cse_bench_pkg;
           r.expect_regs = regs;
           r.stall_offset = offset;
           r.stall_length = length;
+          stalled.push_back(r);
           issue(r);
           while (cmd_q.size() > 1) tick();
         end
       end
       wait_idle();
+      held_restores = 0;
+      foreach (stalled[i]) if (stalled[i].held > 0) held_restores++;
+      if (held_restores < 8 * 12)
+        fail($sformatf("bench: the stall held a write-back beat in %0d of %0d restores", held_restores, stalled.size()));
       check_counters("write-back stalls");
       check_idle_status("stalls");
     endtask
@@ -2580,7 +2592,7 @@ package cse_bench_pkg;
         fail($sformatf("cmd_ready differed from the command port rule in %0d cycles, the first at edge %0d", cmd_rule_misses,
                        cmd_rule_first_miss));
       if (wb_late_misses > 5) fail($sformatf("%0d write-back beats later than the bound in all", wb_late_misses));
-      $display("cse_tb: worst write-back %0d edges after its inputs", wb_late_worst);
+      if (wb_late_worst >= 0) $display("cse_tb: latest write-back %0d edges after its inputs", wb_late_worst);
       if (latency_pending.size() > 0) settle_latencies();
       if (figures_on) begin
         if (worst_save_rate >= 0.0) $display("FIGURE save_cycles_per_register %0.3f", worst_save_rate);
