@@ -56,9 +56,9 @@ package cse_bench_pkg;
     bit              header_seen;
     longint          header_edge = -1;
     bit              overtaken;        // a younger save wrote the same area before this one completed
-    bit              from_file;        // registers read from the register file model at the handshake
+    bit              from_file = 0;    // registers read from the register file model at the handshake
     vreg_t           restored[$];      // what the restore ahead of it wrote back
-    bench_cmd        behind;           // that restore
+    bench_cmd        behind = null;    // that restore
 
     // restore
     bit              from_memory;
@@ -66,8 +66,8 @@ package cse_bench_pkg;
     int              rs_pos;
     longint          rs_hs[$];         // handshake edge of each stream beat
     int              stall_offset = -1; // write-back stall, in edges after the first payload beat
-    int              stall_length;
-    int              held;             // edges a write-back beat of it waited for wb_ready
+    int              stall_length = 0;
+    int              held = 0;         // edges a write-back beat of it waited for wb_ready
     bit              source_started;
     longint          first_payload_edge = -1;
     restore_plan     plan;
