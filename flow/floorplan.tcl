@@ -116,8 +116,8 @@ foreach inst [$block getInsts] {
     }
 }
 set register_area [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth] * $row_height / $dbu}]
-set channel_fill [expr {2 * $bank_registers * $register_area / $channel_density / $rf_height + 2 * $macro_halo}]
-set channel_tapped [expr {$min_tapped_row + 2 * $macro_halo}]
+set channel_fill [expr {2 * $bank_registers * $register_area / $channel_density / $rf_height + 2 * $macro_pin_halo}]
+set channel_tapped [expr {$min_tapped_row + 2 * $macro_pin_halo}]
 set channel [expr {max($channel_fill, $channel_tapped)}]
 set rf_span [expr {ceil($rf_width / $site_width) * $site_width}]
 set row_width [expr {8 * $rf_span + 4 * $channel}]
@@ -135,20 +135,25 @@ if {$spare >= 2 * $channel_tapped} {
 set channel [expr {floor($channel / $site_width - 1) * $site_width}]
 
 set tracks_per_um 0.0
-foreach layer {M4 M6} {
+foreach layer {M2 M4 M6} {
     set tracks_per_um [expr {$tracks_per_um + $dbu / double([[[ord::get_db_tech] findLayer $layer] getPitch])}]
 }
 set band_min [expr {$band_bus_bits / ($band_track_use * $tracks_per_um)}]
 
+# The north row sits against the core's top edge, apart from the banks under the keep-out.
 set desc_strip [expr {$desc_height + $macro_halo}]
-set north_top [expr {min($core_top, $keepout_y0 - $macro_halo)}]
+set north_top $core_top
 set north_bottom [expr {$north_top - $rf_height}]
+set notch_top [expr {$keepout_y0 - $macro_halo}]
+set notch_bottom [expr {$notch_top - $rf_height}]
 set south_bottom [expr {$core_bottom + $desc_strip + $macro_halo}]
 set south_top [expr {$south_bottom + $rf_height}]
 set band [expr {$north_bottom - $south_top - 2 * $macro_halo}]
+set band_notch [expr {$notch_bottom - $south_top - 2 * $macro_halo}]
 puts [format "FLOORPLAN: bank registers %d a bank, channel %.2f um (%.2f um for the registers), side strips %.2f um" \
     $bank_registers $channel $channel_fill $side]
-puts [format "FLOORPLAN: band %.2f um high, %.2f um needed for %d bits" $band $band_min $band_bus_bits]
+puts [format "FLOORPLAN: band %.2f um high, %.2f um under the keep-out, %.2f um needed for %d bits" \
+    $band $band_notch $band_min $band_bus_bits]
 if {$band < $band_min} {
     error [format "the band between the bank rows is %.2f um, under the %.2f um that its buses need" $band $band_min]
 }
@@ -160,10 +165,14 @@ proc snap_x {x} {
 proc snap_y {y} {
     return [expr {round(($y - $::core_bottom) / $::row_height) * $::row_height + $::core_bottom}]
 }
-set north_y [snap_y $north_bottom]
+set north_y [snap_y [expr {$north_bottom - $row_height / 2}]]
+set notch_y [snap_y [expr {$notch_bottom - $row_height / 2}]]
 set south_y [snap_y $south_bottom]
 proc place_bank {bank x y orient} {
     set name [[dict get $::banks $bank] getName]
+    if {$y == $::north_y && $x + $::rf_span > $::keepout_x0 - $::macro_halo} {
+        set y $::notch_y
+    }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     return [expr {[[[dict get $::banks $bank] getBBox] xMax] / double($::dbu)}]
 }
@@ -210,7 +219,7 @@ foreach row [$block getRows] {
     }
 }
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_pin_halo -halo_width_y $macro_halo
 
 # PINS
 proc edge_slots {intervals count} {
@@ -295,19 +304,23 @@ set west [concat [lanes rr_data wb_data 0 7] $west_control [lanes rr_data wb_dat
 set east_control [list sv_valid sv_credit sv_first sv_last rs_valid rs_ready {*}[bits sv_addr 39]]
 set east [concat [lanes sv_data rs_data 0 7] $east_control [lanes sv_data rs_data 8 15]]
 # Where a bank row touches the edge, its pins go to the band and the strips.
-set open_sides [list [expr {$core_top - 1.0}] [expr {$north_y + $rf_height + $macro_halo}] \
-    [expr {$north_y - $macro_halo}] [expr {$south_y + $rf_height + $macro_halo}] \
-    [expr {$south_y - $macro_halo}] [expr {$core_bottom + 1.0}]]
-if {$side > 0} {
-    set open_sides [list [expr {$core_top - 1.0}] [expr {$core_bottom + 1.0}]]
-}
-set open_east {}
-foreach {from to} $open_sides {
-    set from [expr {min($from, $keepout_y0 - 1.0)}]
-    if {$from > $to} {
-        lappend open_east $from $to
+proc open_stretches {row_y top} {
+    set stretches [list $top [expr {$row_y + $::rf_height + $::macro_halo}] \
+        [expr {$row_y - $::macro_halo}] [expr {$::south_y + $::rf_height + $::macro_halo}] \
+        [expr {$::south_y - $::macro_halo}] [expr {$::core_bottom + 1.0}]]
+    if {$::side > 0} {
+        set stretches [list $top [expr {$::core_bottom + 1.0}]]
     }
+    set open {}
+    foreach {from to} $stretches {
+        if {$from - $to > 1.0} {
+            lappend open $from $to
+        }
+    }
+    return $open
 }
+set open_sides [open_stretches $north_y [expr {$core_top - 1.0}]]
+set open_east [open_stretches $notch_y [expr {min($core_top, $keepout_y0) - 1.0}]]
 place_edge $west west $open_sides $side_pin_layers
 place_edge $east east $open_east $side_pin_layers
 
@@ -360,7 +373,7 @@ write_db $out_dir/cse.odb
 write_def $out_dir/cse.def
 set summary [open $out_dir/floorplan.txt w]
 foreach name {cell_area macro_area registers core_width core_height die_width die_height utilization
-        channel channel_fill side band band_min} {
+        channel channel_fill side band band_notch band_min} {
     puts $summary "$name [set $name]"
 }
 close $summary

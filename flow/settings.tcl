@@ -81,10 +81,11 @@ set core_margin 5.4                 ;# room for the supply ring
 set site asap7sc7p5t
 set row_height 0.27
 set macro_halo 1.0
+set macro_pin_halo 2.0               ;# beside the memories' pin edges, which take every second M4 track
 set min_tapped_row 14.0             ;# shorter rows beside a macro get no taps
 set channel_density 0.60            ;# registers in a channel between paired banks
-set band_track_use 0.65             ;# M4 and M6 tracks taken by the converging buses
-set band_bus_bits 1024              ;# bits across the busiest cut of the band
+set band_track_use 0.65             ;# M2, M4 and M6 tracks taken by the nets across the band
+set band_bus_bits 2930              ;# nets across the band's busiest cut in the placed netlist
 set keepout_size 20.0               ;# northeast corner, only M7 crosses it
 set keepout_layers {M1 M2 M3 M4 M5 M6 M8 M9}
 set side_pin_layers {M4 M6}
@@ -128,15 +129,15 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_clock_lead 20.0          ;# ps by which the memories' clock runs ahead of the registers at FF
 set macro_clock_levels 1
 set port_register_window 30.0       ;# ps, the clocks check's window on ASAP7
-set hold_margin 5.0
+set hold_margin 12.0                ;# ps; the flow's extraction reads FF hold about 7 ps better than sign-off's
 set setup_margin 0.0
 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-# Share of each layer's tracks held back from global routing: most where the cells' pins need access,
-# least on the upper layers, which carry the long buses.
-set layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+# Share of each layer's tracks held back from global routing: most where the cells' pins need access.
+# M5 to M7 carry no cell pins, and the straps already block their own tracks.
+set layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
 set route_end_iteration 64
 
 # FILL
