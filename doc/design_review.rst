@@ -174,3 +174,78 @@ Cases of the second reading
      - The restore source shares the reset and drops its image. A mismatched header drops the whole
        image it announces, writes back nothing and completes the command.
      - ``reset`` (mid-restore, in payload and in table) and ``errors`` (mismatched headers).
+
+Review of the architecture changes
+----------------------------------
+
+A third reading, independent of the design work and given only the requirements, the plan and the
+specification as they stood after RTL freeze, worked cases through the parts that changed since the
+first review (four-entry write-back buffer, register-port acknowledge in the second cycle, 19 um
+channels, save latency 6, one ring owner, bursts that never nest, ``rs_ready`` held for a save of the
+same warp, whole-image drop). Each case got its directed test or run first, and the design changed
+only where that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - outcome
+     - fix
+     - test or run
+   * - C1
+     - A full-rate restore with ``wb_ready`` low for 1 to 8 cycles. The plan said that ``wb_ready``
+       stops only the output buffer, which would overwrite the lane register with six halves in
+       flight and four buffer entries.
+     - already handled (the plan was wrong)
+     - The bank read and lane registers hold while the next stage is full, and the in-flight count
+       against six places stops the issue. The plan now says so.
+     - ``stalls`` (seeds 4 and 11): 160 restores of 24 registers, ``wb_ready`` low for 1 to 8 cycles
+       from each of 20 consecutive edges, image exact and beats back-to-back after the stall. Passed
+       before and after the other fixes.
+   * - C2
+     - A restore of warp w, then a save of w. The register file presents register 0 from the save's
+       handshake and holds it, the restore writes register 0 later, and the save stores the stale
+       lanes.
+     - fixed
+     - ``cmd_ready`` is a registered decision on the command presented in the cycle before, and a
+       save of a warp whose restore is in the engine waits on the port until the second cycle after
+       that restore's ``cmd_done`` (Commands and the ordering table).
+     - ``order``: a register file model that the write-back updates and that a save reads at its
+       handshake, in four rounds. Failed on the frozen design (all 256 saved registers of one round
+       differed), passes now. A monitor of the ``cmd_ready`` rule runs in every test.
+   * - C3
+     - A restore whose table's words disagree with a consistent header: a table above the header
+       leaves a staging read waiting, and a header of 8,192 words over a short table fills the
+       2,048-word ring and stalls the refill.
+     - fixed
+     - The table's words are summed while it is taken. The engine takes exactly the header's payload
+       beats, writes at most the smaller count into the ring, discards the rest, flags
+       ``PAYLOAD_LENGTH``, writes back every register and completes (Restore).
+     - ``errors``: headers above, equal to and below the table's sum, and 8,192-word headers over 40
+       and 200 registers, each followed by an exact restore.
+   * - C4
+     - The plan's floorplan (12 um channels, side bands, a 59 um band for 1,536 wires) did not add
+       up to the core, and global route of the frozen outline left 351 tracks of overflow.
+     - fixed
+     - The floorplan section is re-derived from the built layout, with the nets across the band's
+       busiest cut counted in the placed netlist. The north row moved to the core's top edge, the
+       memories' pin edges got a 2 um halo and the global route's held-back tracks follow each
+       layer's use.
+     - Global route records in the runs table, with the congestion maps before and after.
+   * - C5
+     - After a minimum reset, a register read presented in the first cycle was read as acknowledged
+       in cycle 7 or 8.
+     - wrong, and the cycles are now stated
+     - Simulation gave cycle E4 for a request presented in cycle E2 or earlier. The Reset and
+       Register port sections name the cycles, and the design was left as it was.
+     - ``reset`` (seeds 9 and 12): two 4-edge resets with the read in the cycles ending and starting
+       at E1, ``csr_ack`` in cycle E4, ``cmd_ready`` after the enabling write, ``rr_ready`` low until
+       the save is taken.
+
+Minor points of the same reading went into the specification: how throughput is counted (one
+command's registers once its table is in, about 3.1 cycles a register for back-to-back restores of
+packed images), the single effect of a held write to a write-one-to-clear field, the edge from which
+credits count, the table and payload beats at each granule, and the ring's fill rule for ``rr_ready``
+as the design counts it.

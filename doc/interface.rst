@@ -15,7 +15,8 @@ Ports
 -----
 
 Every output comes from a flip-flop, and every input goes to a flip-flop near its pin, through at most
-the small decode of a handshake (a valid, ready or credit). No path runs from an input port to an output
+the small decode of a handshake (a valid, ready or credit, and for ``cmd_ready`` the compare of
+``cmd_warp`` with the warps of the commands in the engine). No path runs from an input port to an output
 port. All ports are synchronous to ``core_clk``.
 
 .. list-table::

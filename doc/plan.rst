@@ -242,36 +242,44 @@ of its pin, and the only logic between a port and its register is the handshake 
 Floorplan
 ---------
 
-Area from the estimate: about 9,000 scan flip-flops at 0.36 um2 and 41,000 other cells at about
-0.12 um2 give 8,200 um2 of cells, and hold buffers at the macro inputs add about 200 um2. The macros
-add 4,495 um2. At the specification's starting utilization of 48% the core is about 27,000 um2, for
-example 150 x 180 um (1.2:1), taller than wide so that the west and east edges hold their pins. Trial
-synthesis replaces these numbers, and the outline is frozen with the RTL.
+The outline was frozen with the RTL: a core of 146.448 x 175.77 um (1.2:1) inside a 5.4 um margin for
+the supply ring, so the die is 157.248 x 186.57 um. Trial synthesis gave 7,859 um2 of cells and the
+macros take 4,495 um2, which is 48% of the core. After the review's fixes synthesis gives 50,609
+cells, 13,278 of them registers (7,931 um2, 48.3%).
 
-- West band, about 16 um wide: register read skid buffers, index check and lane tests, and the
-  write-back output buffer, in pin order.
-- Bank ring in the middle: two rows of eight staging macros, banks 0 to 7 in the north row and 8 to 15
-  in the south row, with the crossbar band between them. All pins of a macro are on one M4 edge, read
-  data at the lower end. The macros stand in facing pairs, ``MY`` and ``R0`` in the north row and
-  ``R180`` and ``MX`` in the south row, so that the pins of a pair face the channel between them and
-  the read data pins of both rows face the band.
-- Channels, about 12 um: each holds both banks' write registers (2 x 72 bits), read registers
-  (2 x 64), mask and address registers and the hold buffers at the macro inputs, about 400 flip-flops,
-  sized for at most 60% placement density.
-- Crossbar band: the converging buses number about 1,536 horizontal wires (16 banks of 64 bits in each
-  direction, less what runs over the rows). M4 has 20.8 tracks per um and M6 15.6, so at 65% the band
-  carries 23.7 wires per um. The long lane buses run over the macro rows on M6, which the macros leave
-  free, and the band is about 59 um.
-- East band, about 18 um: formatter, credit counter and stream registers.
-- South strip, about 45 um: sequencer, register port, reset registers and the two descriptor macros,
-  pins facing west, near the south pins.
+- Bank rows: banks 0 to 7 in the north row and 8 to 15 in the south row, in facing pairs (``MY`` and
+  ``R0`` in the north, ``R180`` and ``MX`` in the south), so that the pins of a pair face the
+  channel between them. The backs of neighbouring pairs abut, and the outer banks touch the core's
+  west and east edges. The north row stands against the core's top edge, apart from bank 7, which
+  sits below the keep-out.
+- Channels: four, each 19.82 um. A channel holds its two banks' registers (145 a bank) at 60%
+  density, which with a 2 um halo beside each pin edge needs 10.3 um, and its rows must be long
+  enough for taps (14 um plus the halos). Eight banks of 8.37 um and four channels of 18 um leave
+  7.4 um, too little for tapped side strips, so it widens the channels. There are no side bands.
+- Crossbar band: 73.77 um between the rows, 58.17 um under bank 7. Counted in the placed netlist,
+  about 2,930 nets cross the band's busiest cut (near the middle of the die; this counts every net
+  with pins in the band, the bank buses and the port lanes included). M2, M4 and M6 give 64.2
+  horizontal tracks per um, so at 65% use the band needs 70.2 um. The east end under bank 7 carries
+  about 1,200 nets and needs 29 um.
+- South strip: the two descriptor macros (8.93 x 42 um), pins to the west, with an 18 um tapped
+  channel between them, and the sequencer, register port and reset registers near the south pins.
 - Keep-out: 20 x 20 um at the northeast corner, a hard placement blockage with routing blocked on M1
   to M6, M8 and M9, and no pins. Only M7 crosses it, and the ring ends below it.
 
 Pins: west and east pins alternate between M4 and M6, ordered north to south, with each lane's read
-and write-back bits together. About 1,044 west pins on 180 um need one pin per 0.17 um, and about
-1,070 east pins on the 160 um below the keep-out one per 0.15 um. With alternate layers that is one pin
-per 0.34 or 0.30 um on each layer, at least five M4 tracks. South pins use M5 and M7.
+and write-back bits together. They take the stretches of the edge that no bank touches: the band
+and the south strip. The 1,044 west pins have 115 um (73.6 um beside the band and 41.8 um beside the
+south strip), one pin per 0.22 um on each layer, which is one M4 track in 4.6 and one M6 track in 3.4.
+The 1,070 east pins have 100 um below the keep-out and bank 7, one per 0.19 um on each layer (one M4
+track in 3.9, one M6 track in 2.9). The 133 south pins use M5 and M7.
+
+Global route of the frozen outline with the first floorplan (north row below the keep-out's edge,
+a 58 um band and a 15 um strip above the north row) left 351 tracks of overflow. All of it was
+horizontal, at the banks' pin edges and the mouths of the channels. Those gcells lie over a macro,
+where M6 is the only horizontal layer, or beside 210 pins that take every second M4 track. The
+present floorplan and the global route's held-back shares (20% on M2, 25% on M3, 10% on M4 and 5%
+on M5 to M7, which carry no cell pins) are the result. The runs table gives the overflow of each
+step.
 
 Power grid
 ----------
