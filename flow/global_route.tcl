@@ -41,3 +41,10 @@ write_db $out_dir/cse.odb
 write_def $out_dir/cse.def
 write_verilog $out_dir/cse.v
 write_global_route_segments $out_dir/cse.segments
+
+# Detailed routing starts only from global routes within every gcell edge's adjusted capacity.
+if {[catch {exec python3 scripts/route_overflow.py $out_dir/congestion_repaired.rpt} result]} {
+    puts $result
+    error "global routes over capacity, see $out_dir/congestion_repaired.rpt"
+}
+puts $result
