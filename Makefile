@@ -131,19 +131,26 @@ $(BUILD)/final/cse.gds: $(BUILD)/final/done scripts/def2gds.py
 
 # VIEWS
 # One session for each corner's Liberty, from constraints without the driving cells, which would
-# otherwise count into every arc of the model.
-VIEW_CORNERS := SS FF TT
-INPUTS_views = tools/tools.mk flow/views.tcl flow/settings.tcl $(SDC_FILES) $(BUILD)/final/cse.odb $(BUILD)/final/cse.gds
+# otherwise count into every arc of the model. The abstract writer blocks the whole die, so the keep-out
+# is cut out of its outline and obstructions afterwards.
+VIEW_CORNERS := SS TT FF
+INPUTS_views = tools/tools.mk flow/views.tcl flow/settings.tcl $(SDC_FILES) scripts/lef_notch.py \
+    $(BUILD)/final/cse.odb $(BUILD)/final/cse.gds $(BUILD)/final/cse.v
 $(BUILD)/views/inputs.sha: $(BUILD)/final/cse.gds
 views: $(BUILD)/views/done
 $(BUILD)/views/done: $(BUILD)/views/inputs.sha
-	sed -e '/^set_driving_cell/d' constraints/cse_common.sdc > $(@D)/cse_common.sdc
-	sed -e 's|constraints/cse_common.sdc|$(@D)/cse_common.sdc|' constraints/cse_func.sdc > $(@D)/cse_func_model.sdc
+	rm -rf $(@D)/work && mkdir -p $(@D)/work
+	sed -e '/^set_driving_cell/d' constraints/cse_common.sdc > $(@D)/work/cse_common.sdc
+	sed -e 's|constraints/cse_common.sdc|$(@D)/work/cse_common.sdc|' constraints/cse_func.sdc > $(@D)/work/cse_func_model.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/cse_func_model.sdc \
-	        $(call layout,flow/views.tcl) > $(@D)/log_$$corner 2>&1 || { tail -20 $(@D)/log_$$corner; exit 1; }; \
+	    STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/work/cse_func_model.sdc \
+	        $(call layout,flow/views.tcl) > $(@D)/work/log_$$corner 2>&1 || { tail -20 $(@D)/work/log_$$corner; exit 1; }; \
 	done
-	STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) $(call layout,flow/views.tcl) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) $(call layout,flow/views.tcl) > $(@D)/work/log 2>&1 \
+	    || { tail -20 $(@D)/work/log; exit 1; }
+	mv $(@D)/cse_abstract.lef $(@D)/work/
+	scripts/lef_notch.py $(@D)/work/cse_abstract.lef $(@D)/cse.lef --size $(call SETTING,keepout_size) \
+	    --layers "$(call SETTING,keepout_layers)"
 	cp $(BUILD)/final/cse.gds $(BUILD)/final/cse.v $(@D)/
 	ls $(@D)
 	touch $@
