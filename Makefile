@@ -134,8 +134,10 @@ $(BUILD)/final/cse.gds: $(BUILD)/final/done scripts/def2gds.py
 # otherwise count into every arc of the model. The abstract writer blocks the whole die, so the keep-out
 # is cut out of its outline and obstructions afterwards.
 VIEW_CORNERS := SS TT FF
-INPUTS_views = tools/tools.mk flow/views.tcl flow/settings.tcl $(SDC_FILES) scripts/lef_notch.py \
-    $(BUILD)/final/cse.odb $(BUILD)/final/cse.gds $(BUILD)/final/cse.v
+READ_BACK_FILES := flow/read_back_common.tcl flow/read_back_lef.tcl flow/read_back_liberty.tcl \
+    flow/read_back_timing.tcl scripts/read_back_gds.py scripts/netlist_ports.py doc/pin_order.csv
+INPUTS_views = tools/tools.mk flow/views.tcl flow/settings.tcl $(SDC_FILES) scripts/lef_notch.py $(READ_BACK_FILES) \
+    $(BUILD)/final/cse.odb $(BUILD)/final/cse.gds $(BUILD)/final/cse.v $(BUILD)/floorplan/floorplan.txt
 $(BUILD)/views/inputs.sha: $(BUILD)/final/cse.gds
 views: $(BUILD)/views/done
 $(BUILD)/views/done: $(BUILD)/views/inputs.sha
@@ -152,8 +154,61 @@ $(BUILD)/views/done: $(BUILD)/views/inputs.sha
 	scripts/lef_notch.py $(@D)/work/cse_abstract.lef $(@D)/cse.lef --size $(call SETTING,keepout_size) \
 	    --layers "$(call SETTING,keepout_layers)"
 	cp $(BUILD)/final/cse.gds $(BUILD)/final/cse.v $(@D)/
+	$(MAKE) --no-print-directory view-read-back VIEW_DIR=$(@D)
 	ls $(@D)
 	touch $@
+
+# READ-BACK
+# Each view is read by the tool that takes it in at the core level and held against the final netlist's
+# ports: the abstract by the placer, the models, netlist, parasitics and constraints by the timer, the
+# GDS by KLayout. Every view reports before the target fails.
+VIEW_DIR ?= $(BUILD)/views
+VIEW_WORK ?= $(VIEW_DIR)/work/read_back
+VIEW_READS := read-back-lef read-back-liberty read-back-gds read-back-timing
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+READ_BACK_ENV = VIEW_PORTS=$(VIEW_WORK)/ports.txt VIEW_WORK=$(VIEW_WORK) VIEW_DIR=$(VIEW_DIR)
+# $(call READ_BACK_RESULT,LOG,VIEW): the check's lines; it passes only on its own pass line
+READ_BACK_RESULT = grep -h -E "^(FAIL|READ-BACK|read-back) " $(1); grep -q "^READ-BACK $(2) PASSED" $(1)
+
+.PHONY: view-read-back view-ports $(VIEW_READS) test-view-read-back
+
+view-read-back:
+	@status=0; \
+	for read in $(VIEW_READS); do \
+	    $(MAKE) --no-print-directory $$read || status=1; \
+	done; \
+	exit $$status
+
+view-ports:
+	mkdir -p $(VIEW_WORK)
+	scripts/netlist_ports.py $(BUILD)/final/cse.v $(DESIGN) > $(VIEW_WORK)/ports.txt
+
+read-back-lef: view-ports
+	$(READ_BACK_ENV) VIEW_FILE=$(VIEW_DIR)/cse.lef FLOORPLAN_SUMMARY=$(BUILD)/floorplan/floorplan.txt \
+	    PIN_ORDER=doc/pin_order.csv $(call layout,flow/read_back_lef.tcl) > $(VIEW_WORK)/lef.log 2>&1; \
+	    $(call READ_BACK_RESULT,$(VIEW_WORK)/lef.log,lef)
+
+read-back-liberty: view-ports
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(READ_BACK_ENV) VIEW_FILE=$(VIEW_DIR)/cse_$$corner.lib $(call layout,flow/read_back_liberty.tcl) \
+	        > $(VIEW_WORK)/liberty_$$corner.log 2>&1; \
+	    $(call READ_BACK_RESULT,$(VIEW_WORK)/liberty_$$corner.log,liberty cse_$$corner) || status=1; \
+	done; \
+	exit $$status
+
+read-back-gds: view-ports
+	$(KLAYOUT_PYTHON) scripts/read_back_gds.py $(VIEW_DIR)/cse.gds $(DESIGN) $(VIEW_WORK)/ports.txt \
+	    $(BUILD)/floorplan/floorplan.txt > $(VIEW_WORK)/gds.log 2>&1; \
+	    $(call READ_BACK_RESULT,$(VIEW_WORK)/gds.log,gds)
+
+read-back-timing: view-ports
+	$(READ_BACK_ENV) $(call layout,flow/read_back_timing.tcl) > $(VIEW_WORK)/timing.log 2>&1; \
+	    $(call READ_BACK_RESULT,$(VIEW_WORK)/timing.log,timing)
+
+# Each case breaks one view in a copy of the built ones, and its read-back must fail with the case's fault.
+test-view-read-back: $(BUILD)/views/done
+	MAKE='$(MAKE)' KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' scripts/test_view_read_back.sh $(BUILD)/views $(BUILD)/view_tests
 
 # SIGNOFF
 # The configuration names the default build folder; another one gets a copy with its own paths.
