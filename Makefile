@@ -217,11 +217,64 @@ SIGNOFF_ONLY ?= slack,electrical
 $(BUILD)/signoff.toml: signoff/cse.toml
 	sed -e 's|"build/cse/|"$(BUILD)/|' -e '/^include/a name = "cse"' signoff/cse.toml > $@
 
-signoff: $(BUILD)/final/cse.gds $(if $(filter build/cse,$(BUILD)),,$(BUILD)/signoff.toml)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
+# The flow to GDS, the views, every sign-off check and our own checks on the final layout, each reported
+# in the summary before the target fails. Only SIGNOFF PASS passes: SIGNOFF OPEN is reported as OPEN and
+# fails the target too, since the block is then not signed off.
+SIGNOFF_STEPS = gds signoff-views signoff-run $(FINAL_CHECKS)
+signoff:
+	@MAKE='$(MAKE)' scripts/run_steps.sh $(BUILD)/signoff_summary.txt $(BUILD)/signoff_logs $(SIGNOFF_STEPS)
+
+# A failed flow has left no final stage, so the views do not try to build it once more.
+signoff-views:
+	@test -f $(BUILD)/final/done || { echo "no final stage in $(BUILD)"; exit 1; }
+	$(MAKE) --no-print-directory views
+
+signoff-run: $(if $(filter build/cse,$(BUILD)),,$(BUILD)/signoff.toml)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(if $(RECORD),--record) \
+	    > $(BUILD)/signoff.log 2>&1; echo "signoff exit $$?"
+	tail -40 $(BUILD)/signoff.log
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log
 
 signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(BUILD)/signoff.toml)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff_timing
+
+# FINAL CHECKS
+# Our own checks on the final layout of an existing build: scan shift through every chain and the
+# four-state reset run on the final netlist, the SLVT share, the floorplan and scan check on the final DEF,
+# and its pin order against the delivered one. They build nothing, so a missing input fails its step.
+FINAL_CHECKS_DIR = $(BUILD)/final_checks
+FINAL_CHECKS := final-scan-sim final-x-sim final-vt-share final-check-placement final-pin-order
+
+.PHONY: signoff-views signoff-run final-checks $(FINAL_CHECKS)
+
+final-checks:
+	@MAKE='$(MAKE)' scripts/run_steps.sh $(FINAL_CHECKS_DIR)/summary.txt $(FINAL_CHECKS_DIR)/logs $(FINAL_CHECKS)
+
+final-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/cse.v SCAN_SIM_WORK=$(FINAL_CHECKS_DIR)/scan-sim
+
+final-x-sim:
+	$(MAKE) --no-print-directory x-sim X_SIM_NETLIST=$(BUILD)/final/cse.v X_SIM_WORK=$(FINAL_CHECKS_DIR)/x-sim
+
+final-vt-share:
+	scripts/vt_share.py $(BUILD)/final/cse.v $(call SETTING,slvt_max_pct) $(call SETTING,macro_masters)
+
+final-check-placement:
+	mkdir -p $(FINAL_CHECKS_DIR)
+	PLACED_DEF=$(BUILD)/final/cse.def FLOORPLAN_SUMMARY=$(BUILD)/floorplan/floorplan.txt \
+	    openroad -exit -no_init scripts/check_placement.tcl > $(FINAL_CHECKS_DIR)/placement.log 2>&1; \
+	    grep -E "^(CHECKED|FAIL|PLACEMENT|Error)" $(FINAL_CHECKS_DIR)/placement.log; \
+	    grep -q "^PLACEMENT CHECK PASSED" $(FINAL_CHECKS_DIR)/placement.log
+
+# The final DEF also lists the supply pins, which shift the positions along an edge, so the comparison
+# leaves them and the position column out and keeps the order of the rows.
+final-pin-order:
+	mkdir -p $(FINAL_CHECKS_DIR)
+	scripts/pin_order.py $(BUILD)/final/cse.def $(FINAL_CHECKS_DIR)/pin_order.csv
+	grep -v -E '^[a-z]+,[0-9]+,(VDD|VSS),' $(FINAL_CHECKS_DIR)/pin_order.csv | grep -v '^#' | cut -d, -f1,3- \
+	    > $(FINAL_CHECKS_DIR)/pin_order_signals.csv
+	grep -v '^#' doc/pin_order.csv | cut -d, -f1,3- > $(FINAL_CHECKS_DIR)/pin_order_delivered.csv
+	diff $(FINAL_CHECKS_DIR)/pin_order_delivered.csv $(FINAL_CHECKS_DIR)/pin_order_signals.csv
 
 # CI
 # The placed DEF serves the early sign-off run, the netlist the equivalence check.
