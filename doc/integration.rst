@@ -18,19 +18,48 @@ Views
    * - ``cse.gds``
      - layout, with the kit's cell layouts merged in; the SRAM macros are abstract views of the kit
    * - ``cse.lef``
-     - abstract for placement and routing at the core level
+     - abstract for placement and routing at the core level, with the keep-out cut out of it
    * - ``cse_SS.lib``, ``cse_TT.lib``, ``cse_FF.lib``
-     - timing models, one per corner, written each in a session of its own from constraints without
-       the driving cells
+     - timing models, one per corner
    * - ``cse.v``
-     - the final netlist
-   * - ``cse_SS.spef`` and the others
-     - extracted parasitics
+     - the final netlist, without taps and fillers
+   * - ``cse_SS.spef``, ``cse_TT.spef``, ``cse_FF.spef``
+     - extracted parasitics; the platform's extraction rules have a single model, so the three files are
+       alike
    * - ``cse_func.sdc``, ``cse_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, self-contained, with the port budgets as numbers counted from the
+       register nearest the mean clock arrival
 
-The SRAM macros have a typical view only, so every timing figure that rests on them, and the timing
-models that include them, are estimates.
+The SRAM macros have a typical view only, which the models use at every corner, so every timing figure
+that rests on them, and the timing models that include them, are estimates. Each model's comment
+attribute says so.
+
+Abstract
+~~~~~~~~
+
+The abstract's size is the die, 157.248 x 186.57 um. The keep-out is cut out of it twice:
+
+- OVERLAP shapes give the outline, which is the die less the 20 x 20 um at the northeast corner.
+- Obstructions cover the same area on every layer but M7. On M7 they cover the whole die, since the
+  block's wires may cross the keep-out there.
+
+The kit's technology LEF has its overlap layer commented out, so the core's technology LEF must define a
+layer of type OVERLAP for the outline to be read. Without it the outline is ignored with a warning, and
+the placer reports a cell in the keep-out as an overlap with the block. With it, a cell fixed in the
+keep-out is legal. The legalizer still moves free cells out of the block's rectangle, so the monitor and
+the sensor are placed as fixed instances.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with only its corner's cell libraries loaded, from the
+``func`` constraints, the extracted parasitics and the propagated clock tree. The models assume:
+
+- no driving cell on the inputs, so the core's own drivers count once;
+- the block's derates (5% on cells and nets, 10% on the memories), which are inside every arc and check,
+  so the core's derates should leave the block's cell out;
+- no clock uncertainty, except in the clock pin's minimum period;
+- ``scan_en`` low, so the models have no shift paths; shift is timed at block level.
 
 Placement at the core level
 ---------------------------
