@@ -4,8 +4,8 @@ set work $::env(VIEW_WORK)
 set supply_layer M9
 
 # TECHNOLOGY
-# The kit's technology LEF has its overlap layer commented out. A run-time copy gets one, as the core's
-# technology LEF needs for the block's outline to be read.
+# The kit's technology LEF has its overlap layer commented out, so a run-time copy gets one. The core's
+# technology LEF needs the same for the block's outline to be read.
 set file [open $tech_lef]
 set text [read $file]
 close $file

@@ -100,6 +100,8 @@ cse_func.sdc     constraints of each mode, self-contained
 cse_shift.sdc
 
 The SRAM macros have a typical view only, which the timing models use at every corner, so their figures
-are estimates. The port budgets count from the mean clock arrival at the registers ([join $arrivals {, }]);
-the SDC names the register nearest it at every corner as the reference pin."
+are estimates.
+
+The port budgets count from the mean clock arrival at the registers, [join $arrivals {, }].
+The SDC names the register nearest it at every corner as the reference pin."
 close $file

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Cuts the northeast keep-out out of a block abstract's obstructions and outline."""
-
 import argparse
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Port list of a module in a netlist, one bit a line with its direction."""
-
 import re
 import sys
 

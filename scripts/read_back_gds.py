@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Reads the hand-off GDS back: its one top cell, its size against the die and a label for every port."""
-
 import sys
 
 import klayout.db as db

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Each case copies the built views, breaks one of them, and runs that view's read-back, which must fail
-# and name the case's fault.
 set -u
 views=$1
 work=$2
@@ -9,6 +7,8 @@ status=0
 rm -rf "$work"
 mkdir -p "$work"
 
+# Each case copies the built views, breaks one of them, and runs that view's read-back, which must fail
+# and name the case's fault.
 for case in tests/cases/views/*/; do
     name=$(basename "$case")
     broken=$work/$name
