@@ -245,7 +245,7 @@ signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(BUILD)/
 FINAL_CHECKS_DIR = $(BUILD)/final_checks
 FINAL_CHECKS := final-scan-sim final-x-sim final-vt-share final-check-placement final-pin-order
 
-.PHONY: signoff-views signoff-run final-checks $(FINAL_CHECKS)
+.PHONY: signoff-views signoff-run final-checks $(FINAL_CHECKS) test-final-pin-order
 
 final-checks:
 	@MAKE='$(MAKE)' scripts/run_steps.sh $(FINAL_CHECKS_DIR)/summary.txt $(FINAL_CHECKS_DIR)/logs $(FINAL_CHECKS)
@@ -268,13 +268,26 @@ final-check-placement:
 
 # The final DEF also lists the supply pins, which shift the positions along an edge, so the comparison
 # leaves them and the position column out and keeps the order of the rows.
+FINAL_DEF ?= $(BUILD)/final/cse.def
 final-pin-order:
 	mkdir -p $(FINAL_CHECKS_DIR)
-	scripts/pin_order.py $(BUILD)/final/cse.def $(FINAL_CHECKS_DIR)/pin_order.csv
+	scripts/pin_order.py $(FINAL_DEF) $(FINAL_CHECKS_DIR)/pin_order.csv
 	grep -v -E '^[a-z]+,[0-9]+,(VDD|VSS),' $(FINAL_CHECKS_DIR)/pin_order.csv | grep -v '^#' | cut -d, -f1,3- \
 	    > $(FINAL_CHECKS_DIR)/pin_order_signals.csv
 	grep -v '^#' doc/pin_order.csv | cut -d, -f1,3- > $(FINAL_CHECKS_DIR)/pin_order_delivered.csv
 	diff $(FINAL_CHECKS_DIR)/pin_order_delivered.csv $(FINAL_CHECKS_DIR)/pin_order_signals.csv
+
+# Two pins swapped in a copy of the final DEF must fail the comparison, which names them.
+test-final-pin-order:
+	rm -rf $(BUILD)/pin_order_tests && mkdir -p $(BUILD)/pin_order_tests
+	python3 tests/cases/pin_order/pins_swapped/mutate.py $(FINAL_DEF) $(BUILD)/pin_order_tests/cse.def
+	if $(MAKE) --no-print-directory final-pin-order FINAL_DEF=$(BUILD)/pin_order_tests/cse.def \
+	        FINAL_CHECKS_DIR=$(BUILD)/pin_order_tests > $(BUILD)/pin_order_tests/log 2>&1; then \
+	    echo "FAIL pins_swapped: the comparison passed"; exit 1; \
+	fi
+	grep -qF -f tests/cases/pin_order/pins_swapped/expect $(BUILD)/pin_order_tests/log
+	echo "pass pins_swapped: $$(grep -m1 '^[<>]' $(BUILD)/pin_order_tests/log)"
+	rm -f $(BUILD)/pin_order_tests/cse.def
 
 # CI
 # The placed DEF serves the early sign-off run, the netlist the equivalence check.
