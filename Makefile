@@ -131,22 +131,84 @@ $(BUILD)/final/cse.gds: $(BUILD)/final/done scripts/def2gds.py
 
 # VIEWS
 # One session for each corner's Liberty, from constraints without the driving cells, which would
-# otherwise count into every arc of the model.
-VIEW_CORNERS := SS FF TT
-INPUTS_views = tools/tools.mk flow/views.tcl flow/settings.tcl $(SDC_FILES) $(BUILD)/final/cse.odb $(BUILD)/final/cse.gds
+# otherwise count into every arc of the model. The abstract writer blocks the whole die, so the keep-out
+# is cut out of its outline and obstructions afterwards.
+VIEW_CORNERS := SS TT FF
+READ_BACK_FILES := flow/read_back_common.tcl flow/read_back_lef.tcl flow/read_back_liberty.tcl \
+    flow/read_back_timing.tcl scripts/read_back_gds.py scripts/netlist_ports.py doc/pin_order.csv
+INPUTS_views = tools/tools.mk flow/views.tcl flow/settings.tcl $(SDC_FILES) scripts/lef_notch.py $(READ_BACK_FILES) \
+    $(BUILD)/final/cse.odb $(BUILD)/final/cse.gds $(BUILD)/final/cse.v $(BUILD)/floorplan/floorplan.txt
 $(BUILD)/views/inputs.sha: $(BUILD)/final/cse.gds
 views: $(BUILD)/views/done
 $(BUILD)/views/done: $(BUILD)/views/inputs.sha
-	sed -e '/^set_driving_cell/d' constraints/cse_common.sdc > $(@D)/cse_common.sdc
-	sed -e 's|constraints/cse_common.sdc|$(@D)/cse_common.sdc|' constraints/cse_func.sdc > $(@D)/cse_func_model.sdc
+	rm -rf $(@D)/work && mkdir -p $(@D)/work
+	sed -e '/^set_driving_cell/d' constraints/cse_common.sdc > $(@D)/work/cse_common.sdc
+	sed -e 's|constraints/cse_common.sdc|$(@D)/work/cse_common.sdc|' constraints/cse_func.sdc > $(@D)/work/cse_func_model.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/cse_func_model.sdc \
-	        $(call layout,flow/views.tcl) > $(@D)/log_$$corner 2>&1 || { tail -20 $(@D)/log_$$corner; exit 1; }; \
+	    STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/work/cse_func_model.sdc \
+	        $(call layout,flow/views.tcl) > $(@D)/work/log_$$corner 2>&1 || { tail -20 $(@D)/work/log_$$corner; exit 1; }; \
 	done
-	STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) $(call layout,flow/views.tcl) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) $(call layout,flow/views.tcl) > $(@D)/work/log 2>&1 \
+	    || { tail -20 $(@D)/work/log; exit 1; }
+	mv $(@D)/cse_abstract.lef $(@D)/work/
+	scripts/lef_notch.py $(@D)/work/cse_abstract.lef $(@D)/cse.lef --size $(call SETTING,keepout_size) \
+	    --layers "$(call SETTING,keepout_layers)"
 	cp $(BUILD)/final/cse.gds $(BUILD)/final/cse.v $(@D)/
+	$(MAKE) --no-print-directory view-read-back VIEW_DIR=$(@D)
 	ls $(@D)
 	touch $@
+
+# READ-BACK
+# Each view is read by the tool that takes it in at the core level and held against the final netlist's
+# ports: the abstract by the placer, the models, netlist, parasitics and constraints by the timer, the
+# GDS by KLayout. Every view reports before the target fails.
+VIEW_DIR ?= $(BUILD)/views
+VIEW_WORK ?= $(VIEW_DIR)/work/read_back
+VIEW_READS := read-back-lef read-back-liberty read-back-gds read-back-timing
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+READ_BACK_ENV = VIEW_PORTS=$(VIEW_WORK)/ports.txt VIEW_WORK=$(VIEW_WORK) VIEW_DIR=$(VIEW_DIR)
+# $(call READ_BACK_RESULT,LOG,VIEW): the check's lines; it passes only on its own pass line
+READ_BACK_RESULT = grep -h -E "^(FAIL|READ-BACK|read-back) " $(1); grep -q "^READ-BACK $(2) PASSED" $(1)
+
+.PHONY: view-read-back view-ports $(VIEW_READS) test-view-read-back
+
+view-read-back:
+	@status=0; \
+	for read in $(VIEW_READS); do \
+	    $(MAKE) --no-print-directory $$read || status=1; \
+	done; \
+	exit $$status
+
+view-ports:
+	mkdir -p $(VIEW_WORK)
+	scripts/netlist_ports.py $(BUILD)/final/cse.v $(DESIGN) > $(VIEW_WORK)/ports.txt
+
+read-back-lef: view-ports
+	$(READ_BACK_ENV) VIEW_FILE=$(VIEW_DIR)/cse.lef FLOORPLAN_SUMMARY=$(BUILD)/floorplan/floorplan.txt \
+	    PIN_ORDER=doc/pin_order.csv $(call layout,flow/read_back_lef.tcl) > $(VIEW_WORK)/lef.log 2>&1; \
+	    $(call READ_BACK_RESULT,$(VIEW_WORK)/lef.log,lef)
+
+read-back-liberty: view-ports
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(READ_BACK_ENV) VIEW_FILE=$(VIEW_DIR)/cse_$$corner.lib $(call layout,flow/read_back_liberty.tcl) \
+	        > $(VIEW_WORK)/liberty_$$corner.log 2>&1; \
+	    $(call READ_BACK_RESULT,$(VIEW_WORK)/liberty_$$corner.log,liberty cse_$$corner) || status=1; \
+	done; \
+	exit $$status
+
+read-back-gds: view-ports
+	$(KLAYOUT_PYTHON) scripts/read_back_gds.py $(VIEW_DIR)/cse.gds $(DESIGN) $(VIEW_WORK)/ports.txt \
+	    $(BUILD)/floorplan/floorplan.txt > $(VIEW_WORK)/gds.log 2>&1; \
+	    $(call READ_BACK_RESULT,$(VIEW_WORK)/gds.log,gds)
+
+read-back-timing: view-ports
+	$(READ_BACK_ENV) $(call layout,flow/read_back_timing.tcl) > $(VIEW_WORK)/timing.log 2>&1; \
+	    $(call READ_BACK_RESULT,$(VIEW_WORK)/timing.log,timing)
+
+# Each case breaks one view in a copy of the built ones, and its read-back must fail with the case's fault.
+test-view-read-back: $(BUILD)/views/done
+	MAKE='$(MAKE)' KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' scripts/test_view_read_back.sh $(BUILD)/views $(BUILD)/view_tests
 
 # SIGNOFF
 # The configuration names the default build folder; another one gets a copy with its own paths.
@@ -155,11 +217,77 @@ SIGNOFF_ONLY ?= slack,electrical
 $(BUILD)/signoff.toml: signoff/cse.toml
 	sed -e 's|"build/cse/|"$(BUILD)/|' -e '/^include/a name = "cse"' signoff/cse.toml > $@
 
-signoff: $(BUILD)/final/cse.gds $(if $(filter build/cse,$(BUILD)),,$(BUILD)/signoff.toml)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
+# The flow to GDS, the views, every sign-off check and our own checks on the final layout, each reported
+# in the summary before the target fails. Only SIGNOFF PASS passes: SIGNOFF OPEN is reported as OPEN and
+# fails the target too, since the block is then not signed off.
+SIGNOFF_STEPS = gds signoff-views signoff-run $(FINAL_CHECKS)
+signoff:
+	@MAKE='$(MAKE)' scripts/run_steps.sh $(BUILD)/signoff_summary.txt $(BUILD)/signoff_logs $(SIGNOFF_STEPS)
+
+# A failed flow has left no final stage, so the views do not try to build it once more.
+signoff-views:
+	@test -f $(BUILD)/final/done || { echo "no final stage in $(BUILD)"; exit 1; }
+	$(MAKE) --no-print-directory views
+
+signoff-run: $(if $(filter build/cse,$(BUILD)),,$(BUILD)/signoff.toml)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(if $(RECORD),--record) \
+	    > $(BUILD)/signoff.log 2>&1; echo "signoff exit $$?"
+	tail -40 $(BUILD)/signoff.log
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log
 
 signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(BUILD)/signoff.toml)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff_timing
+
+# FINAL CHECKS
+# Our own checks on the final layout of an existing build: scan shift through every chain and the
+# four-state reset run on the final netlist, the SLVT share, the floorplan and scan check on the final DEF,
+# and its pin order against the delivered one. They build nothing, so a missing input fails its step.
+FINAL_CHECKS_DIR = $(BUILD)/final_checks
+FINAL_CHECKS := final-scan-sim final-x-sim final-vt-share final-check-placement final-pin-order
+
+.PHONY: signoff-views signoff-run final-checks $(FINAL_CHECKS) test-final-pin-order
+
+final-checks:
+	@MAKE='$(MAKE)' scripts/run_steps.sh $(FINAL_CHECKS_DIR)/summary.txt $(FINAL_CHECKS_DIR)/logs $(FINAL_CHECKS)
+
+final-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/cse.v SCAN_SIM_WORK=$(FINAL_CHECKS_DIR)/scan-sim
+
+final-x-sim:
+	$(MAKE) --no-print-directory x-sim X_SIM_NETLIST=$(BUILD)/final/cse.v X_SIM_WORK=$(FINAL_CHECKS_DIR)/x-sim
+
+final-vt-share:
+	scripts/vt_share.py $(BUILD)/final/cse.v $(call SETTING,slvt_max_pct) $(call SETTING,macro_masters)
+
+final-check-placement:
+	mkdir -p $(FINAL_CHECKS_DIR)
+	PLACED_DEF=$(BUILD)/final/cse.def FLOORPLAN_SUMMARY=$(BUILD)/floorplan/floorplan.txt \
+	    openroad -exit -no_init scripts/check_placement.tcl > $(FINAL_CHECKS_DIR)/placement.log 2>&1; \
+	    grep -E "^(CHECKED|FAIL|PLACEMENT|Error)" $(FINAL_CHECKS_DIR)/placement.log; \
+	    grep -q "^PLACEMENT CHECK PASSED" $(FINAL_CHECKS_DIR)/placement.log
+
+# The final DEF also lists the supply pins, which shift the positions along an edge, so the comparison
+# leaves them and the position column out and keeps the order of the rows.
+FINAL_DEF ?= $(BUILD)/final/cse.def
+final-pin-order:
+	mkdir -p $(FINAL_CHECKS_DIR)
+	scripts/pin_order.py $(FINAL_DEF) $(FINAL_CHECKS_DIR)/pin_order.csv
+	grep -v -E '^[a-z]+,[0-9]+,(VDD|VSS),' $(FINAL_CHECKS_DIR)/pin_order.csv | grep -v '^#' | cut -d, -f1,3- \
+	    > $(FINAL_CHECKS_DIR)/pin_order_signals.csv
+	grep -v '^#' doc/pin_order.csv | cut -d, -f1,3- > $(FINAL_CHECKS_DIR)/pin_order_delivered.csv
+	diff $(FINAL_CHECKS_DIR)/pin_order_delivered.csv $(FINAL_CHECKS_DIR)/pin_order_signals.csv
+
+# Two pins swapped in a copy of the final DEF must fail the comparison, which names them.
+test-final-pin-order:
+	rm -rf $(BUILD)/pin_order_tests && mkdir -p $(BUILD)/pin_order_tests
+	python3 tests/cases/pin_order/pins_swapped/mutate.py $(FINAL_DEF) $(BUILD)/pin_order_tests/cse.def
+	if $(MAKE) --no-print-directory final-pin-order FINAL_DEF=$(BUILD)/pin_order_tests/cse.def \
+	        FINAL_CHECKS_DIR=$(BUILD)/pin_order_tests > $(BUILD)/pin_order_tests/log 2>&1; then \
+	    echo "FAIL pins_swapped: the comparison passed"; exit 1; \
+	fi
+	grep -qF -f tests/cases/pin_order/pins_swapped/expect $(BUILD)/pin_order_tests/log
+	echo "pass pins_swapped: $$(grep -m1 '^[<>]' $(BUILD)/pin_order_tests/log)"
+	rm -f $(BUILD)/pin_order_tests/cse.def
 
 # CI
 # The placed DEF serves the early sign-off run, the netlist the equivalence check.
