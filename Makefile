@@ -28,7 +28,7 @@ PREVIOUS_final := eco
 # Stages that time at both corners share these scripts.
 SCENE_FILES := flow/scenes.tcl flow/reports.tcl flow/port_clocks.tcl
 EXTRA_cts := $(SCENE_FILES)
-EXTRA_global_route := $(SCENE_FILES)
+EXTRA_global_route := $(SCENE_FILES) scripts/route_overflow.py
 EXTRA_detail_route := $(SCENE_FILES)
 EXTRA_eco := $(SCENE_FILES)
 EXTRA_final := $(SCENE_FILES)
@@ -243,12 +243,17 @@ signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(BUILD)/
 # four-state reset run on the final netlist, the SLVT share, the floorplan and scan check on the final DEF,
 # and its pin order against the delivered one. They build nothing, so a missing input fails its step.
 FINAL_CHECKS_DIR = $(BUILD)/final_checks
-FINAL_CHECKS := final-scan-sim final-x-sim final-vt-share final-check-placement final-pin-order
+FINAL_CHECKS := final-scan-sim final-x-sim final-vt-share final-check-placement final-pin-order final-figures
 
 .PHONY: signoff-views signoff-run final-checks $(FINAL_CHECKS) test-final-pin-order
 
 final-checks:
 	@MAKE='$(MAKE)' scripts/run_steps.sh $(FINAL_CHECKS_DIR)/summary.txt $(FINAL_CHECKS_DIR)/logs $(FINAL_CHECKS)
+
+# The README's figures from the final database: the one-cycle crossbar path, clock gating, clock arrival
+# and the worst paths at each corner.
+final-figures:
+	$(MAKE) --no-print-directory figures
 
 final-scan-sim:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/cse.v SCAN_SIM_WORK=$(FINAL_CHECKS_DIR)/scan-sim
@@ -376,9 +381,9 @@ x-sim-selftest:
 # CONTINUOUS INTEGRATION
 # The test command. Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := ci-signoff ci-flow ci-early equivalence test-check-placement test-vt-share granule-check \
-    scan-sim-ci x-sim scan-sim-selftest x-sim-selftest pin-order-check
+    scan-sim-ci x-sim scan-sim-selftest x-sim-selftest pin-order-check test-route-overflow test-figures
 
-.PHONY: ci ci-signoff ci-early granule-check scan-sim-ci pin-order pin-order-check
+.PHONY: ci ci-signoff ci-early granule-check scan-sim-ci pin-order pin-order-check test-route-overflow final-figures
 
 ci:
 	scripts/run_checks.sh $(CI_STEPS)
@@ -392,6 +397,10 @@ ci-early: ci-flow
 scan-sim-ci: ci-flow
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/ci/cse.v
 
+# The overflow gate of the global route must pass a clean report and reject the broken ones.
+test-route-overflow:
+	scripts/test_route_overflow.sh
+
 # The elaboration assertion must reject a granule of 16 and accept 32 and 64.
 granule-check:
 	scripts/granule_check.sh $(RTL_LIST) build/checks/granule
@@ -403,3 +412,5 @@ pin-order: $(BUILD)/floorplan/done
 pin-order-check: $(BUILD)/floorplan/done
 	scripts/pin_order.py $(BUILD)/floorplan/cse.def build/checks/pin_order.csv
 	diff -I '^#' doc/pin_order.csv build/checks/pin_order.csv
+
+include scripts/figures.mk
