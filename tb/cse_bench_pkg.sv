@@ -2238,6 +2238,25 @@ package cse_bench_pkg;
       length_round(55, regs, 8192);
       regs = regs_of_kind(200, KIND_DENSE);
       length_round(56, regs, 8192);
+
+      // tables far from their headers, where a refill that waits for the whole header stalls
+      regs.delete();
+      for (int i = 0; i < 256; i++) regs.push_back(i % 16 == 5 ? reg_of_kind(KIND_SPARSE) : '0);
+      length_round(57, regs, 8192);
+      length_round(57, regs, 8192, 40);
+      regs.delete();
+      for (int i = 0; i < 256; i++) regs.push_back(i % 4 == 1 ? reg_lanes(lane_mask(20)) : reg_of_kind(KIND_UNIFORM));
+      length_round(58, regs, 8192);
+      length_round(58, regs, 8192, 41);
+      regs = regs_of_kind(100, KIND_DENSE);
+      length_round(59, regs, 1000);
+      length_round(59, regs, 1000, 42);
+      regs = regs_mix(96, 2);
+      length_round(60, regs, 1000);
+      regs.delete();
+      for (int i = 0; i < 120; i++) regs.push_back(i % 3 == 0 ? reg_lanes(lane_mask(15)) : reg_of_kind(i % 3 == 1 ? KIND_UNIFORM : KIND_ZERO));
+      length_round(61, regs, 1500);
+      length_round(61, regs, 1500, 43);
       check_counters("table against header");
       csr_wr(CSR_ERROR, 32'h1F);
       check_counters("end");
@@ -2248,7 +2267,7 @@ package cse_bench_pkg;
     // exactly the header's beats. A normal image of the same registers follows to show the stream aligned.
     localparam int LENGTH_SLACK = 16;
 
-    task length_round(int warp, vreg_q_t regs, int words);
+    task length_round(int warp, vreg_q_t regs, int words, int save_warp = -1);
       save_image   img;
       beat_q_t     beats;
       bench_cmd    r, next;
@@ -2262,10 +2281,19 @@ package cse_bench_pkg;
       r = restore_image_cmd(warp, regs.size(), beats);
       r.expect_regs = regs;
       issue(r);
+      if (save_warp >= 0) issue(save_cmd(save_warp, regs_random(40)));
       next = restore_image_cmd(warp, regs.size(), image_beats(img));
       next.expect_regs = regs;
       issue(next);
-      wait_done(r);
+      while (r.done_edge < 0) begin
+        tick();
+        if (r.first_payload_edge >= 0 && edge_now > r.first_payload_edge + 2 * regs.size() + beats_in_header + LENGTH_SLACK) begin
+          fail($sformatf("restore %0d of %0d table words under a header of %0d: no cmd_done %0d cycles after its first payload beat, engine %s",
+                         r.id, img.payload_words(), words, edge_now - r.first_payload_edge, describe_engine()));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
       csr_rd(CSR_ERROR, v);
       if (v !== ((words != img.payload_words()) ? {27'h0, ERR_LENGTH} : 32'h0))
         fail($sformatf("ERROR 0x%08h after a restore of %0d table words under a header of %0d, PAYLOAD_LENGTH expected %0d",
