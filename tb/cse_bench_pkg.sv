@@ -50,6 +50,8 @@ package cse_bench_pkg;
     int              rf_half[$];
     int              rf_pos;
     longint          reg_hs[$];        // handshake edge of each register's second beat
+    int              fill_regs;        // registers counted into the ring fill so far
+    longint          fill_words;
     int              words_taken;
     int              payload_seen;
     int              table_seen;
@@ -104,6 +106,7 @@ package cse_bench_pkg;
     bit          lost;
     longint      start_edge;
     longint      ack_edge = -1;
+    bit          status_check;     // judged against the commands in the engine around it
   endclass
 
   class cse_bench;
@@ -274,6 +277,24 @@ package cse_bench_pkg;
     bit     cmd_prev_valid = 0;
     int     cmd_rule_misses = 0;
     longint cmd_rule_first_miss = -1;
+
+    // ring fill W(t) of the save stream rule
+    localparam int FILL_LIMIT = 1920;
+    logic   rr_ready_before;
+    longint fill_over_cycles = 0;
+    longint fill_worst = 0;
+
+    // STATUS reads while commands run
+    bit     status_poll = 0;
+    int     engine_count_ring[8];
+    csr_op  status_pending;
+    int     status_reads = 0;
+    int     status_steady[3] = '{0, 0, 0};
+
+    // sv_credit forced high at these edges, during a reset included
+    longint credit_force[$];
+
+    longint last_stray_edge = -1;
 
     // write-back timing, worst margin seen against the bound
     int     wb_late_worst = -1000;
@@ -1043,7 +1064,10 @@ package cse_bench_pkg;
           end
         end
         check_ready_rules(e);
+        check_ring_fill(e);
       end
+      record_engine_count(e, done_now);
+      rr_ready_before = rr_ready;
       cmd_prev_allowed = cmd_allowed(e, taken_now, done_now);
       cmd_prev_valid = cmd_valid;
       if (sv_credit) credits_granted++;
@@ -1095,6 +1119,7 @@ package cse_bench_pkg;
       k = c.rf_pos;
       if (c.taken_edge < 0) fail($sformatf("register beat taken before save %0d was taken", c.id));
       else if (c.rf_reg[k] < 0) begin
+        last_stray_edge = e;
         exp_strays++;
         err_expect |= ERR_STRAY;
       end else if (c.rf_half[k] == 1) begin
@@ -1306,6 +1331,7 @@ package cse_bench_pkg;
             fail($sformatf("csr_ack %0d cycles after its request, expected 2", e - csr_cur.start_edge));
           csr_cur.rdata = csr_rdata;
           csr_cur.ack_edge = e;
+          if (csr_cur.status_check) status_pending = csr_cur;
           csr_cur.done = 1;
           if (csr_cur.write) apply_csr_write(csr_cur);
           csr_cur = null;
@@ -1381,6 +1407,87 @@ package cse_bench_pkg;
       if (in_ring > RING_SLOTS + 160)
         fail($sformatf("%0d words taken and not sent, more than the staging ring holds", in_ring));
       if (rr_ready !== 1'b1 && in_ring > 1800) rr_stall_seen = 1;
+    endfunction
+
+    // STAGING RING FILL
+    // W(t) counts the words of the registers whose second beat was taken at edge t-6 or earlier, less 16
+    // for each payload beat sent at edge t+1 or earlier, so cycle t is judged one edge late. Only one way
+    // of the rule can be decided at the ports: rr_ready must be low whenever W(t) > 1920. With W(t) at or
+    // below 1920, rr_ready may still be low for reasons outside the ring (no save taking registers, the
+    // start after the handshake, a restore ahead, the rate of the intake), and the ports cannot tell
+    // those from the ring, so a low rr_ready there passes.
+    function void check_ring_fill(longint e);
+      longint t;
+      t = e - 1;
+      if (reset_settling_at(t) || reset_settling_at(e)) return;
+      foreach (engine_q[i]) begin
+        bench_cmd c;
+        longint   fill;
+        c = engine_q[i];
+        if (c.restore || c.bad || c.taken_edge < 0 || c.image == null) continue;
+        while (c.fill_regs < c.reg_hs.size() && c.reg_hs[c.fill_regs] <= t - 6) begin
+          c.fill_words += c.image.codes[c.fill_regs].word_count();
+          c.fill_regs++;
+        end
+        fill = c.fill_words - 16 * longint'(c.payload_seen);
+        if (fill > fill_worst) fill_worst = fill;
+        if (fill <= FILL_LIMIT) continue;
+        fill_over_cycles++;
+        if (rr_ready_before === 1'b1)
+          fail($sformatf("rr_ready high at edge %0d with the ring fill of save %0d at %0d words, above %0d", t, c.id,
+                         fill, FILL_LIMIT));
+      end
+    endfunction
+
+    // STATUS DURING COMMANDS
+    // The specification does not say which cycle a STATUS read shows. A read is judged against every cycle
+    // from two before its request to its acknowledge: BUSY and the command count must each be a value the
+    // engine had in one of them, which is exact when the count is steady over that stretch.
+    function void record_engine_count(longint e, bench_cmd done_now);
+      int n;
+      n = (done_now != null) ? 1 : 0;
+      foreach (engine_q[i]) if (engine_q[i].taken_edge < e) n++;
+      engine_count_ring[e % 8] = n;
+      if (status_pending != null) begin
+        judge_status(status_pending);
+        status_pending = null;
+      end
+    endfunction
+
+    function void judge_status(csr_op op);
+      bit count_seen[4];
+      bit busy_seen[2];
+      int first_count;
+      bit steady;
+      logic [31:0] v;
+      v = op.rdata;
+      if (op.start_edge < 8) return;
+      foreach (count_seen[n]) count_seen[n] = 0;
+      busy_seen = '{0, 0};
+      steady = 1;
+      first_count = engine_count_ring[(op.start_edge - 2) % 8];
+      for (longint e = op.start_edge - 2; e <= op.ack_edge; e++) begin
+        int n;
+        if (reset_settling_at(e)) return;
+        n = engine_count_ring[e % 8];
+        count_seen[n] = 1;
+        busy_seen[n > 0] = 1;
+        if (n != first_count) steady = 0;
+      end
+      status_reads++;
+      if (steady) status_steady[first_count]++;
+      if (!count_seen[v[2:1]])
+        fail($sformatf("STATUS[2:1] reads %0d commands at edge %0d, the engine held %s from its request to its acknowledge",
+                       v[2:1], op.ack_edge, steady ? $sformatf("%0d", first_count) : "another number"));
+      if (!busy_seen[v[0]])
+        fail($sformatf("STATUS.BUSY reads %0d at edge %0d with %0d commands in the engine", v[0], op.ack_edge, first_count));
+    endfunction
+
+    function void status_poll_report(string where);
+      $display("cse_tb: %0d STATUS reads during commands, steady at 0, 1 and 2 commands: %0d %0d %0d", status_reads,
+               status_steady[0], status_steady[1], status_steady[2]);
+      for (int n = 1; n <= 2; n++)
+        if (status_steady[n] == 0) fail($sformatf("bench: %s never read STATUS with %0d commands steady in the engine", where, n));
     endfunction
 
     // DRIVERS
@@ -1459,11 +1566,19 @@ package cse_bench_pkg;
           rx_owed--;
         end else sv_credit = 1'b0;
       end
+      foreach (credit_force[i]) if (credit_force[i] == e + 1) sv_credit = 1'b1;
 
       // register port
       if (resetting) begin
         csr_req = 1'b0;
       end else begin
+        if (status_poll && csr_cur == null && csr_q.size() == 0 && (engine_q.size() > 0 || cmd_cur != null)) begin
+          csr_op op;
+          op = new;
+          op.addr = CSR_STATUS;
+          op.status_check = 1;
+          csr_q.push_back(op);
+        end
         if (csr_cur == null && csr_q.size() > 0) begin
           csr_cur = csr_q.pop_front();
           csr_cur.start_edge = e + 1;
@@ -1866,6 +1981,7 @@ package cse_bench_pkg;
       issue(s1);
       wait_done(s1);
       if (!rr_stall_seen) fail("bench: the staging ring never filled while credits were held");
+      if (fill_over_cycles == 0) fail($sformatf("bench: the ring fill never passed %0d words, at most %0d", FILL_LIMIT, fill_worst));
 
       wb_hold_until = edge_now + 700;
       r0 = restore_cmd(30, 256);
@@ -1958,6 +2074,7 @@ package cse_bench_pkg;
     task test_back_to_back(bit held);
       bench_cmd s0, r0, s1, sa, sb;
       start_run();
+      status_poll = 1;
       set_base(random_base());
       sa = save_cmd(40, regs_of_kind(1, KIND_DENSE));
       sb = save_cmd(41, regs_random(64));
@@ -1984,6 +2101,8 @@ package cse_bench_pkg;
       issue(restore_cmd(46, 256));
       issue(restore_cmd(47, 256));
       wait_idle();
+      status_poll = 0;
+      status_poll_report("back-to-back");
       check_counters("back-to-back");
       check_idle_status("back-to-back");
     endtask
@@ -2100,6 +2219,7 @@ package cse_bench_pkg;
       csr_expect(CSR_ERROR, {27'h0, ERR_BAD}, "ERROR after clearing STRAY_BEAT");
       csr_wr(CSR_ERROR, 32'hFFFF_FFFF);
       csr_expect(CSR_ERROR, 0, "ERROR after clearing all");
+      held_clear_rounds();
 
       // counters clear on write
       check_counters("counters");
@@ -2115,6 +2235,47 @@ package cse_bench_pkg;
       wait_idle();
       check_counters("address wrap");
       check_idle_status("end");
+    endtask
+
+    // A held write of 1 to STRAY_BEAT meets a stray beat taken from three cycles before its acknowledge to
+    // four after. The flag cannot be set before its beat is taken, so a beat taken in the acknowledge cycle
+    // or later sets the flag after the write, which must leave it set. Earlier beats are not judged, because
+    // the specification gives no latency from a stray beat to its flag.
+    int held_judged = 0;
+
+    task held_clear_rounds();
+      for (int k = -3; k <= 4; k++) begin
+        bench_cmd    s;
+        csr_op       op;
+        logic [31:0] v;
+        s = save_cmd(12, regs_random(3));
+        insert_stray(s, 0, 200, random_beat());
+        rf_hold_until = edge_now + 100000;
+        issue(s);
+        wait_taken(s);
+        while (rr_ready !== 1'b1) tick();
+        tick(2);
+        op = new;
+        op.write = 1;
+        op.addr = CSR_ERROR;
+        op.wdata = {27'h0, ERR_STRAY};
+        csr_q.push_back(op);
+        rf_hold_until = edge_now + 3 + k;
+        while (!op.done) tick();
+        wait_done(s);
+        csr_rd(CSR_ERROR, v);
+        if (!op.lost && last_stray_edge >= op.ack_edge) begin
+          held_judged++;
+          if (!v[0])
+            fail($sformatf("ERROR 0x%08h: a held write of 1 acknowledged at edge %0d cleared STRAY_BEAT of a beat taken at edge %0d",
+                           v, op.ack_edge, last_stray_edge));
+        end
+        csr_wr(CSR_ERROR, 32'h1F);
+        issue(restore_cmd(12, 3));
+        wait_idle();
+      end
+      if (held_judged < 4)
+        fail($sformatf("bench: only %0d stray beats met a held ERROR write at or after its acknowledge", held_judged));
     endtask
 
     // ERROR CASES
@@ -2440,10 +2601,46 @@ package cse_bench_pkg;
       check_counters("end of traffic");
       check_idle_status("end of traffic");
 
+      credit_reset_round(-3, -1, 0);
+      credit_reset_round(-2, 0, 1);
+      credit_reset_round(-1, 2, 3);
+      credit_reset_round(1, 1, 1);
+
       minimum_reset(0);
       minimum_reset(1);
       check_counters("end");
       check_idle_status("end");
+    endtask
+
+    // CREDITS AT THE END OF A RESET
+    // The receiver is held, and sv_credit is forced high at the edges from E(first) to E(last), where E0 is
+    // the last edge that samples rst_n low. Only the ones sampled at E1 or later count, so STATUS shows
+    // them alone. A real receiver returns no credit while rst_n is low, and the forced ones break that on
+    // purpose.
+    task credit_reset_round(int first, int last, int counted);
+      longint      e1;
+      logic [31:0] v;
+      wait_idle();
+      rx_hold_until = edge_now + 100000;
+      rst_first = edge_now + 2;
+      rst_length = 5;
+      e1 = rst_first + rst_length;
+      for (int k = first; k <= last; k++) credit_force.push_back(e1 + k);
+      wait_reset_end();
+      while (edge_now < e1 + last + 2) tick();
+      csr_rd(CSR_STATUS, v);
+      if (v[15:8] != 8'(counted))
+        fail($sformatf("STATUS 0x%08h: credit count %0d after credits sampled at E%0d to E%0d, expected %0d", v, v[15:8],
+                       first, last, counted));
+      credit_force.delete();
+      credits_granted = counted;
+      rx_owed = rx_depth - counted;
+      rx_buffer = 0;
+      rx_hold_until = -1;
+      enable();
+      pair(24, regs_random(30));
+      wait_idle();
+      check_idle_status("after credits around a reset");
     endtask
 
     // MINIMUM RESET
@@ -2508,6 +2705,7 @@ package cse_bench_pkg;
       bench_cmd s, r, s0, r0, s1, r1;
       vreg_q_t  regs;
       start_run();
+      status_poll = 1;
       set_base(random_base());
 
       // a save taken while a restore runs waits for the restore's last write-back
@@ -2573,6 +2771,8 @@ package cse_bench_pkg;
       file_round(26, 256, 0);
       file_round(27, 60, 1);
       wait_idle();
+      status_poll = 0;
+      status_poll_report("order");
       check_counters("save behind a restore of its warp");
       check_idle_status("order");
     endtask
@@ -2621,6 +2821,7 @@ package cse_bench_pkg;
                        cmd_rule_first_miss));
       if (wb_late_misses > 5) fail($sformatf("%0d write-back beats later than the bound in all", wb_late_misses));
       if (wb_late_worst >= 0) $display("cse_tb: latest write-back %0d edges after its inputs", wb_late_worst);
+      $display("cse_tb: ring fill at most %0d words, above %0d in %0d cycles", fill_worst, FILL_LIMIT, fill_over_cycles);
       if (latency_pending.size() > 0) settle_latencies();
       if (figures_on) begin
         if (worst_save_rate >= 0.0) $display("FIGURE save_cycles_per_register %0.3f", worst_save_rate);
