@@ -2237,14 +2237,15 @@ package cse_bench_pkg;
       check_idle_status("end");
     endtask
 
-    // A held write of 1 to STRAY_BEAT meets a stray beat taken from three cycles before its acknowledge to
-    // four after. The flag cannot be set before its beat is taken, so a beat taken in the acknowledge cycle
-    // or later sets the flag after the write, which must leave it set. Earlier beats are not judged, because
-    // the specification gives no latency from a stray beat to its flag.
+    // A held write of 1 to STRAY_BEAT meets a stray beat taken from four cycles before its acknowledge to
+    // three after. The beat's index reaches the compare only through its input register, so the flag is set
+    // no earlier than the edge after the beat is taken. A beat taken two cycles before the acknowledge
+    // cycle or later therefore sets the flag in the acknowledge cycle or later, and the write must leave it
+    // set. Earlier beats are not judged, because the specification gives no latency from a beat to its flag.
     int held_judged = 0;
 
     task held_clear_rounds();
-      for (int k = -3; k <= 4; k++) begin
+      for (int k = -4; k <= 3; k++) begin
         bench_cmd    s;
         csr_op       op;
         logic [31:0] v;
@@ -2264,10 +2265,10 @@ package cse_bench_pkg;
         while (!op.done) tick();
         wait_done(s);
         csr_rd(CSR_ERROR, v);
-        if (!op.lost && last_stray_edge >= op.ack_edge) begin
+        if (!op.lost && last_stray_edge >= op.ack_edge - 2) begin
           held_judged++;
           if (!v[0])
-            fail($sformatf("ERROR 0x%08h: a held write of 1 acknowledged at edge %0d cleared STRAY_BEAT of a beat taken at edge %0d",
+            fail($sformatf("ERROR 0x%08h: a held write of 1 acknowledged at edge %0d cleared the STRAY_BEAT of a beat taken at edge %0d",
                            v, op.ack_edge, last_stray_edge));
         end
         csr_wr(CSR_ERROR, 32'h1F);
@@ -2275,7 +2276,7 @@ package cse_bench_pkg;
         wait_idle();
       end
       if (held_judged < 4)
-        fail($sformatf("bench: only %0d stray beats met a held ERROR write at or after its acknowledge", held_judged));
+        fail($sformatf("bench: only %0d stray beats met a held ERROR write late enough to be judged", held_judged));
     endtask
 
     // ERROR CASES
