@@ -518,8 +518,10 @@ acknowledge cycle or later. The requester may present the next request in the cy
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` BUSY (a command in the engine), ``[2:1]`` commands in the engine, ``[3]`` a save owns the
-       staging ring, ``[4]`` a restore owns the staging ring, ``[15:8]`` credit count
+     - ``[0]`` BUSY (a command held), ``[2:1]`` commands held, ``[3]`` a save owns the staging ring,
+       ``[4]`` a restore owns the staging ring, ``[15:8]`` credit count. A command is held from the
+       cycle after its handshake through the cycle before its ``cmd_done``, one cycle less than it is
+       in the engine. A read shows the cycle in which the request is first presented.
    * - 0x014
      - ``ERROR``
      - W1C
