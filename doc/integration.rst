@@ -88,6 +88,535 @@ Clock, reset and test
 - Scan: 16 chains from ``scan_in`` to ``scan_out``, shifted at up to 100 MHz with ``scan_en`` high.
   Chains may invert. Their lengths and order come from the layout.
 
+Figures of the layout
+---------------------
+
+``make integration-figures`` computes the figures below from a build, its hand-off views and its
+sign-off run, and rewrites each table between its markers. ``build/cse/integration/integration.txt``
+holds the same figures with the full path of every source file.
+
+Port timing
+~~~~~~~~~~~
+
+The timing models give each input's setup and hold time and each output's clock-to-output against the
+``core_clk`` pin. We read them in a timing session of the model alone, with the views' driving cell on
+every input and their load on every output, so each check is taken at the slews that the specified
+driver gives at the pins. The budgets count from the mean clock arrival at the registers (M below), not
+from the pin, so the model's figures are moved by M before they are compared. With the period T, the
+setup uncertainty U and the edge's external delay B from the constraints:
+
+- an input may take T - U - B, and takes S + M, where S is the model's setup time;
+- an output may take T - U - B, and takes D - M, where D is the model's clock-to-output;
+- the headroom is what the port may take less what it takes.
+
+Setup is read from the SS model with M at SS.
+
+.. figures: ports begin
+
+Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - worst port
+     - model (ps)
+     - budget (ps)
+     - may take (ps)
+     - takes (ps)
+     - headroom (ps)
+   * - west
+     - input
+     - ``rr_data[30]``
+     - 98.4
+     - 375.0
+     - 943 - 28 - 375 = 540.0
+     - 335.6
+     - 204.4
+   * - west
+     - output
+     - ``rr_ready``
+     - 576.9
+     - 375.0
+     - 943 - 28 - 375 = 540.0
+     - 339.7
+     - 200.3
+   * - east
+     - input
+     - ``sv_credit``
+     - 61.3
+     - 470.0
+     - 943 - 28 - 470 = 445.0
+     - 298.5
+     - 146.5
+   * - east
+     - output
+     - ``sv_data[161]``
+     - 557.4
+     - 470.0
+     - 943 - 28 - 470 = 445.0
+     - 320.2
+     - 124.8
+   * - south
+     - input
+     - ``scan_in[11]``
+     - 81.4
+     - 510.0
+     - 943 - 28 - 510 = 405.0
+     - 318.6
+     - 86.4
+   * - south
+     - output
+     - ``scan_out[7]``
+     - 495.4
+     - 510.0
+     - 943 - 28 - 510 = 405.0
+     - 258.2
+     - 146.8
+
+Model: ``cse_SS.lib``. Mean clock arrival at SS: 237.2 ps.
+
+.. figures: ports end
+
+Hold is read from the FF model with M at FF. An input's hold time less M must stay at or below the
+external minimum delay less the hold uncertainty. An output's minimum clock-to-output less M must be at
+least the hold uncertainty less the external minimum delay.
+
+.. figures: hold begin
+
+Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - worst port
+     - model (ps)
+     - external minimum (ps)
+     - limit (ps)
+     - block (ps)
+     - headroom (ps)
+   * - west
+     - input
+     - ``rr_data[30]``
+     - 116.1
+     - 0.0
+     - at most 0 - 8 = -8.0
+     - -28.6
+     - 20.6
+   * - west
+     - output
+     - ``wb_data[75]``
+     - 201.1
+     - 0.0
+     - at least 8 - 0 = 8.0
+     - 56.3
+     - 48.3
+   * - east
+     - input
+     - ``rs_data[132]``
+     - 109.5
+     - 0.0
+     - at most 0 - 8 = -8.0
+     - -35.3
+     - 27.3
+   * - east
+     - output
+     - ``sv_addr[3]``
+     - 220.2
+     - 0.0
+     - at least 8 - 0 = 8.0
+     - 75.4
+     - 67.4
+   * - south
+     - input
+     - ``csr_wdata[23]``
+     - 111.9
+     - 0.0
+     - at most 0 - 8 = -8.0
+     - -32.9
+     - 24.9
+   * - south
+     - output
+     - ``cmd_done``
+     - 202.2
+     - 0.0
+     - at least 8 - 0 = 8.0
+     - 57.4
+     - 49.4
+
+Model: ``cse_FF.lib``. Mean clock arrival at FF: 144.8 ps.
+
+.. figures: hold end
+
+These figures hold when the core's tree delivers ``core_clk`` to the block's pin earlier than to its own
+registers by the block's insertion delay, so that the block's registers and the core's see the clock
+together.
+
+Clock
+~~~~~
+
+The insertion delay at the ``core_clk`` pin is given twice: as the models' minimum and maximum clock
+tree arcs at the pin slew of the port timing session, and as the mean arrival over every register in a
+timing session of the final layout at one corner. The reference mean is the one that the constraints'
+budgets count from. The port registers are the flops on a path to or from a port, and their spread is
+the latest less the earliest arrival, each taken midway between its early and late arrival.
+
+.. figures: clock begin
+
+Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - model min (ps)
+     - model max (ps)
+     - register mean (ps)
+     - reference mean (ps)
+     - port registers
+     - earliest (ps)
+     - latest (ps)
+     - spread (ps)
+     - model min period (ps)
+   * - SS
+     - 211.9
+     - 295.0
+     - 237.1
+     - 237.2
+     - 2769
+     - 225.3
+     - 260.4
+     - 35.1
+     - 887.6
+   * - TT
+     - 160.1
+     - 218.3
+     - 177.6
+     - 177.7
+     - 2769
+     - 170.4
+     - 196.1
+     - 25.7
+     - 616.9
+   * - FF
+     - 130.2
+     - 176.9
+     - 144.7
+     - 144.8
+     - 2769
+     - 138.4
+     - 161.1
+     - 22.6
+     - 495.7
+
+By edge, earliest to latest arrival at the port registers (count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - west
+     - east
+     - south
+   * - SS
+     - 228.2 to 258.7 (1054)
+     - 229.6 to 260.4 (1583)
+     - 225.3 to 242.3 (132)
+   * - TT
+     - 170.4 to 191.5 (1054)
+     - 173.3 to 196.1 (1583)
+     - 170.6 to 183.6 (132)
+   * - FF
+     - 138.4 to 154.0 (1054)
+     - 142.4 to 161.1 (1583)
+     - 140.4 to 151.1 (132)
+
+.. figures: clock end
+
+Supply connection
+~~~~~~~~~~~~~~~~~
+
+The block is fed on its M9 straps, which run north to south. The core's M9 grid must land on the mesh
+straps at their positions and pitch. Positions are the strap's west edge from the die's west edge, as
+the abstract gives them.
+
+The static drop is the sign-off run's, with the supply held ideal at the M9 straps and the
+specification's macro power added to the power that the macros' Liberty gives. The specification's limit
+covers the drop of the core grid and the block's together, so the core owner shares it out between the
+two levels, and the block's share must cover at least the figures below.
+
+.. figures: supply begin
+
+Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - kind
+     - straps
+     - x of left edge (um)
+     - width (um)
+     - pitch (um)
+     - y span (um)
+   * - VDD
+     - mesh
+     - 7
+     - 11.8, 33.4, 55, 76.6, 98.2, 119.8, 141.4
+     - 1.6
+     - 21.6
+     - 0.6 to 165.57, 0.6 to 185.97
+   * - VDD
+     - ring
+     - 2
+     - 0.6, 155.048
+     - 1.6
+     - 
+     - 0.6 to 185.97, 0.6 to 165.57
+   * - VSS
+     - mesh
+     - 7
+     - 8.6, 30.2, 51.8, 73.4, 95, 116.6, 138.2
+     - 1.6
+     - 21.6
+     - 0.6 to 165.57, 0.6 to 185.97
+   * - VSS
+     - ring
+     - 2
+     - 3.2, 152.448
+     - 1.6
+     - 
+     - 3.2 to 183.37, 3.2 to 165.57
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop (mV)
+     - drop (%)
+     - limit
+     - supply (V)
+     - power (mW)
+     - worst at
+   * - VDD
+     - 8.81
+     - 1.26
+     - 2 %
+     - 0.7
+     - 85.9
+     - gen_bank[2].u_bank.u_sram.u_macro (46.128, 151.632)
+   * - VSS
+     - 9.83
+     - 1.40
+     - 2 %
+     - 0
+     - 85.9
+     - gen_bank[14].u_bank.u_sram.u_macro (119.244, 63.528)
+
+.. figures: supply end
+
+Pins and keep-out
+~~~~~~~~~~~~~~~~~
+
+Pin layers, counts and the least pitch and spacing between pins on the same layer and edge, from the
+abstract:
+
+.. figures: pins begin
+
+Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - width (um)
+     - least pitch (um)
+     - least spacing (um)
+     - span (um)
+   * - west
+     - M4
+     - 522
+     - 0.024
+     - 0.192
+     - 0.168
+     - 6.528 to 180.12
+   * - west
+     - M6
+     - 522
+     - 0.032
+     - 0.192
+     - 0.160
+     - 6.464 to 180
+   * - east
+     - M4
+     - 535
+     - 0.024
+     - 0.144
+     - 0.120
+     - 6.528 to 136.68
+   * - east
+     - M6
+     - 535
+     - 0.032
+     - 0.128
+     - 0.096
+     - 6.4 to 136.544
+   * - south
+     - M5
+     - 67
+     - 0.024
+     - 2.160
+     - 2.136
+     - 6.912 to 150.312
+   * - south
+     - M7
+     - 66
+     - 0.032
+     - 2.112
+     - 2.080
+     - 8 to 149.216
+
+.. figures: pins end
+
+.. figures: keepout begin
+
+Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+
+- Die 157.248 x 186.57 um; OVERLAP outline (0 0 157.248 166.57), (0 166.57 137.248 186.57).
+- Keep-out 20 x 20 um at the northeast corner.
+- Obstructions cut like the outline on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M8 M9.
+- Obstructions over the whole die on M7.
+
+.. figures: keepout end
+
+Scan chains
+~~~~~~~~~~~
+
+Each chain is traced in the final netlist from ``scan_out`` back to its ``scan_in``, counting flops. A
+chain with an odd count of inversions delivers its pattern inverted.
+
+.. figures: scan begin
+
+Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+
+16 chains hold 13233 flops, 827 to 828 a chain. The parity of the inversions along each chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - inversions
+   * - 0
+     - 827
+     - odd
+   * - 1
+     - 827
+     - odd
+   * - 2
+     - 827
+     - odd
+   * - 3
+     - 827
+     - odd
+   * - 4
+     - 827
+     - odd
+   * - 5
+     - 827
+     - odd
+   * - 6
+     - 827
+     - odd
+   * - 7
+     - 827
+     - odd
+   * - 8
+     - 827
+     - odd
+   * - 9
+     - 827
+     - odd
+   * - 10
+     - 827
+     - odd
+   * - 11
+     - 827
+     - odd
+   * - 12
+     - 827
+     - odd
+   * - 13
+     - 827
+     - odd
+   * - 14
+     - 827
+     - odd
+   * - 15
+     - 828
+     - even
+
+.. figures: scan end
+
+Stated in the views
+~~~~~~~~~~~~~~~~~~~
+
+The models' comments, the README's clock arrivals and the constraints' reference pin, as the views
+carry them:
+
+.. figures: views begin
+
+Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+
+- cse_SS.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
+- cse_SS.lib note: Early times stand in the groups with an sdf_cond.
+- cse_TT.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
+- cse_TT.lib note: Early times stand in the groups with an sdf_cond.
+- cse_FF.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
+- cse_FF.lib note: Early times stand in the groups with an sdf_cond.
+- README.txt: mean clock arrival SS 237.2 ps, TT 101.5 ps, FF 81.2 ps
+- README.txt's mean arrival at TT is -76.2 ps from the one-corner session's 177.7 ps
+- README.txt's mean arrival at FF is -63.6 ps from the one-corner session's 144.8 ps
+- reference pin of the budgets: ``u_pack_xbar.crossbar_select[0][0]$_DFF_P_/CLK``
+- case analysis: ``scan_en`` = 0
+
+.. figures: views end
+
+Not checked at the block level
+------------------------------
+
+The SRAM macros have a typical view only. The models use it at every corner, with the 10% derate of the
+block's constraints, so any arc that passes through a memory, the models' minimum period among them, is
+an estimate. Their abstracts are the kit's, so their pin access and internal blockages were taken on
+trust by the router and by every check on the layout.
+
+The models carry the block's own 5% derates inside every arc and check, applied flat rather than by
+depth. The core's timer must leave the block's cell out of its own derates, or the block is derated
+twice. The models have no clock uncertainty either, since the core applies its own. Early times stand in
+the groups that carry an ``sdf_cond``, as each model's comment says, so a timer that does not keep the
+two groups apart may take the later arc for hold as well.
+
+The constraints' budgets name an internal register clock pin as their reference pin. That pin is not in
+the abstract or the models, so the delivered SDC serves block-level timing only. At the core level the
+budgets must be counted from the ``core_clk`` pin, moved by the insertion delay in the clock table. The
+views' README gives a mean arrival for each corner from a session with every corner loaded. Where those
+differ from the one-corner sessions, the section above lists the difference, and the one-corner figures
+are the ones used here.
+
+The models are written in mode ``func`` with ``scan_en`` held low. ``scan_en`` has no arc in them, and
+shift timing at 100 MHz was checked at block level only. The two ignored address bits of the register
+port have no arc either.
+
+The three SPEF files come from the platform's single extraction model, so no RC corner spread is in
+the views, and no coupling or noise figures are delivered. The static drop is taken with ideal supplies
+at the M9 straps, so the drop of the core's grid, dynamic drop and electromigration in the core's straps
+are for the core owner to check. The abstract carries no antenna figures.
+
 Peers' obligations
 ------------------
 

@@ -734,7 +734,9 @@ def figures(arguments):
     notes.append('case analysis: ' + ', '.join(f'{port} = {value}' for port, value in sorted(sdc['case'].items())))
     lines += ['5. Stated in the views', ''] + notes + ['']
     lines += ['sources:'] + [f'  {key}: {path}' for key, path in sorted(sources.items())]
-    rst['views'] = [f'- {note}' for note in notes]
+    rst['views'] = [f'- {note}' for note in notes[:-2]]
+    rst['views'] += ['- reference pin of the budgets: ' + ', '.join(f'``{pin}``' for pin in sorted(sdc['reference'])),
+                     '- case analysis: ' + ', '.join(f'``{port}`` = {value}' for port, value in sorted(sdc['case'].items()))]
 
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
