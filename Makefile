@@ -243,7 +243,8 @@ signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(BUILD)/
 # four-state reset run on the final netlist, the SLVT share, the floorplan and scan check on the final DEF,
 # and its pin order against the delivered one. They build nothing, so a missing input fails its step.
 FINAL_CHECKS_DIR = $(BUILD)/final_checks
-FINAL_CHECKS := final-scan-sim final-x-sim final-vt-share final-check-placement final-pin-order final-figures
+FINAL_CHECKS := final-scan-sim final-x-sim final-vt-share final-check-placement final-pin-order final-figures \
+    final-integration-figures test-view-read-back test-integration-figures test-final-pin-order
 
 .PHONY: signoff-views signoff-run final-checks $(FINAL_CHECKS) test-final-pin-order
 
@@ -254,6 +255,10 @@ final-checks:
 # and the worst paths at each corner.
 final-figures:
 	$(MAKE) --no-print-directory figures
+
+# The integration notes' tables from the views, the final layout and the sign-off run.
+final-integration-figures:
+	$(MAKE) --no-print-directory integration-figures
 
 final-scan-sim:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/cse.v SCAN_SIM_WORK=$(FINAL_CHECKS_DIR)/scan-sim
@@ -383,7 +388,8 @@ x-sim-selftest:
 CI_STEPS := ci-signoff ci-flow ci-early equivalence test-check-placement test-vt-share granule-check \
     scan-sim-ci x-sim scan-sim-selftest x-sim-selftest pin-order-check test-route-overflow test-figures
 
-.PHONY: ci ci-signoff ci-early granule-check scan-sim-ci pin-order pin-order-check test-route-overflow final-figures
+.PHONY: ci ci-signoff ci-early granule-check scan-sim-ci pin-order pin-order-check test-route-overflow final-figures \
+    final-integration-figures
 
 ci:
 	scripts/run_checks.sh $(CI_STEPS)
@@ -414,3 +420,4 @@ pin-order-check: $(BUILD)/floorplan/done
 	diff -I '^#' doc/pin_order.csv build/checks/pin_order.csv
 
 include scripts/figures.mk
+include scripts/integration.mk

@@ -219,7 +219,7 @@ foreach row [$block getRows] {
     }
 }
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_pin_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_pin_halo -halo_width_y $macro_pin_halo
 
 # PINS
 proc edge_slots {intervals count} {

@@ -15,6 +15,7 @@ global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+file delete -force $out_dir/congestion_repaired.rpt
 global_route -start_incremental
 repair_design
 # One call for both: a setup repair on its own is taken back where it costs hold slack.
@@ -43,7 +44,7 @@ write_verilog $out_dir/cse.v
 write_global_route_segments $out_dir/cse.segments
 
 # Detailed routing starts only from global routes within every gcell edge's adjusted capacity.
-if {[catch {exec python3 scripts/route_overflow.py $out_dir/congestion_repaired.rpt} result]} {
+if {[catch {exec python3 scripts/route_overflow.py --written-if-over $out_dir/congestion_repaired.rpt} result]} {
     puts $result
     error "global routes over capacity, see $out_dir/congestion_repaired.rpt"
 }

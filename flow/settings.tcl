@@ -81,7 +81,7 @@ set core_margin 5.4                 ;# room for the supply ring
 set site asap7sc7p5t
 set row_height 0.27
 set macro_halo 1.0
-set macro_pin_halo 2.0               ;# beside the memories' pin edges, which take every second M4 track
+set macro_pin_halo 2.0               ;# around the memories, whose pin edges take every second M4 track
 set min_tapped_row 14.0             ;# shorter rows beside a macro get no taps
 set channel_density 0.60            ;# registers in a channel between paired banks
 set band_track_use 0.65             ;# M2, M4 and M6 tracks taken by the nets across the band
@@ -135,9 +135,10 @@ set setup_margin 0.0
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-# Share of each layer's tracks held back from global routing: most where the cells' pins need access.
-# M5 to M7 carry no cell pins, and the straps already block their own tracks.
-set layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
+# Share of each layer's tracks held back from global routing, for the cells' pin access on M2 and M3.
+# M4 keeps a little for the memories' pins, and M5 to M7 carry no cell pins; the straps block their
+# own tracks on every layer.
+set layer_adjustments {M2 0.15 M3 0.25 M4 0.05 M5 0 M6 0 M7 0}
 set route_end_iteration 64
 
 # FILL

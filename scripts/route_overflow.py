@@ -4,9 +4,16 @@ import sys
 
 # The global router's congestion report lists one entry for each gcell edge over its adjusted
 # capacity. Detailed routing starts only from a report without entries.
-report = sys.argv[1]
+# The router writes the report only when an edge is over. The flow removes a stale one before it routes
+# and passes --written-if-over, so only then does a missing report mean no overflow.
+report = sys.argv[-1]
+written_if_over = '--written-if-over' in sys.argv[1:-1]
 try:
     lines = open(report).read().splitlines()
+except FileNotFoundError as error:
+    if not written_if_over:
+        sys.exit(f'route_overflow: FAIL, no report: {error}')
+    lines = []
 except OSError as error:
     sys.exit(f'route_overflow: FAIL, no report: {error}')
 

@@ -16,4 +16,10 @@ expect pass $cases/clean.rpt
 expect fail $cases/overflow.rpt
 expect fail $cases/unread.rpt
 expect fail $cases/missing.rpt
+if scripts/route_overflow.py --written-if-over $cases/overflow.rpt > /dev/null 2>&1; then
+    echo "FAIL: $cases/overflow.rpt passed with --written-if-over"
+    failed=1
+else
+    echo "pass: $cases/overflow.rpt (fail with --written-if-over as expected)"
+fi
 exit $failed
