@@ -97,13 +97,28 @@ def regions(geometry, summary):
     north = [banks[bank] for bank in range(8)]
     south = [banks[bank] for bank in range(8, 16)]
     halo = geometry["halo"]
+    # A bank under the keep-out may stand lower than the rest of the north row, which narrows the band there.
     band_bottom = max(box.top for box in south) + halo
-    band_top = min(box.bottom for box in north) - halo
-    if band_top <= band_bottom:
+    band_top = max(box.bottom for box in north) - halo
+    notch_top = min(box.bottom for box in north) - halo
+    if notch_top <= band_bottom:
         raise GeometryError("the bank rows overlap, no band between them")
-    band = db.DBox(min(box.left for box in north + south), band_bottom, max(box.right for box in north + south), band_top)
+    left = min(box.left for box in north + south)
+    right = max(box.right for box in north + south)
+    band = db.DBox(left, band_bottom, right, band_top)
     if abs(band.height() - summary["band"]) > SNAP_TOLERANCE:
         raise GeometryError(f"band {band.height():.2f} um between the rows, {summary['band']:.2f} um in the floorplan")
+    notch_height = notch_top - band_bottom
+    if abs(notch_height - summary.get("band_notch", band.height())) > SNAP_TOLERANCE:
+        raise GeometryError(f"band {notch_height:.2f} um under the lowest north bank, "
+                            f"{summary.get('band_notch', band.height()):.2f} um in the floorplan")
+    lowered = [box for box in north if box.bottom - halo < band_top - SNAP_TOLERANCE]
+    band_parts = [db.DBox(left, band_bottom, right, notch_top)]
+    if lowered:
+        notch_left = min(box.left for box in lowered)
+        notch_right = max(box.right for box in lowered)
+        band_parts += [db.DBox(left, notch_top, notch_left, band_top), db.DBox(notch_right, notch_top, right, band_top)]
+    band_parts = [part for part in band_parts if part.width() > 0 and part.height() > 0]
 
     # A channel separates the two banks of a pair, in each row.
     channels = []
@@ -133,7 +148,7 @@ def regions(geometry, summary):
     if not blocked:
         raise GeometryError("no routing layer is blocked at the northeast corner")
     open_layers = [layer for layer in layers[:layers.index(blocked[-1])] if layer not in blocked]
-    return banks, descs, band, channels, corner[0], open_layers
+    return banks, descs, band, band_parts, channels, corner[0], open_layers
 
 
 def stretches(geometry):
@@ -175,7 +190,7 @@ def text(shapes, string, x, y, size, rotate=False, dbu=0.001):
 
 
 def draw(geometry, summary, pictures):
-    banks, descs, band, channels, keepout, open_layers = regions(geometry, summary)
+    banks, descs, band, band_parts, channels, keepout, open_layers = regions(geometry, summary)
     runs = stretches(geometry)
     die = geometry["die"]
 
@@ -188,7 +203,8 @@ def draw(geometry, summary, pictures):
 
     shapes["die"].insert(die)
     shapes["core"].insert(geometry["core"])
-    shapes["band"].insert(band)
+    for part in band_parts:
+        shapes["band"].insert(part)
     text(label, f"CROSSBAR BAND {band.height():.1f} UM", band.center().x, band.center().y, 4.0)
     for channel in channels:
         shapes["channel"].insert(channel)
