@@ -132,8 +132,12 @@ $(BUILD)/final/cse.gds: $(BUILD)/final/done scripts/def2gds.py
 # VIEWS
 # One session for each corner's Liberty, from constraints without the driving cells, which would
 # otherwise count into every arc of the model. The abstract writer blocks the whole die, so the keep-out
-# is cut out of its outline and obstructions afterwards.
+# is cut out of its outline and obstructions afterwards. The clock arrivals and the constraints also come
+# from one session a corner. The hand-off SDC of each mode is the one written at VIEW_SDC_CORNER, so that
+# corner runs first.
 VIEW_CORNERS := SS TT FF
+VIEW_SDC_CORNER := SS
+VIEW_ENV = STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) VIEW_SDC_CORNER=$(VIEW_SDC_CORNER)
 READ_BACK_FILES := flow/read_back_common.tcl flow/read_back_lef.tcl flow/read_back_liberty.tcl \
     flow/read_back_timing.tcl scripts/read_back_gds.py scripts/netlist_ports.py doc/pin_order.csv
 INPUTS_views = tools/tools.mk flow/views.tcl flow/settings.tcl $(SDC_FILES) scripts/lef_notch.py $(READ_BACK_FILES) \
@@ -145,11 +149,14 @@ $(BUILD)/views/done: $(BUILD)/views/inputs.sha
 	sed -e '/^set_driving_cell/d' constraints/cse_common.sdc > $(@D)/work/cse_common.sdc
 	sed -e 's|constraints/cse_common.sdc|$(@D)/work/cse_common.sdc|' constraints/cse_func.sdc > $(@D)/work/cse_func_model.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/work/cse_func_model.sdc \
+	    $(VIEW_ENV) VIEW_STEP=model VIEW_CORNER=$$corner VIEW_SDC=$(@D)/work/cse_func_model.sdc \
 	        $(call layout,flow/views.tcl) > $(@D)/work/log_$$corner 2>&1 || { tail -20 $(@D)/work/log_$$corner; exit 1; }; \
 	done
-	STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) $(call layout,flow/views.tcl) > $(@D)/work/log 2>&1 \
-	    || { tail -20 $(@D)/work/log; exit 1; }
+	for corner in $(VIEW_SDC_CORNER) $(filter-out $(VIEW_SDC_CORNER),$(VIEW_CORNERS)); do \
+	    $(VIEW_ENV) VIEW_STEP=constraints VIEW_CORNER=$$corner $(call layout,flow/views.tcl) \
+	        > $(@D)/work/log_constraints_$$corner 2>&1 || { tail -20 $(@D)/work/log_constraints_$$corner; exit 1; }; \
+	done
+	$(VIEW_ENV) $(call layout,flow/views.tcl) > $(@D)/work/log 2>&1 || { tail -20 $(@D)/work/log; exit 1; }
 	mv $(@D)/cse_abstract.lef $(@D)/work/
 	scripts/lef_notch.py $(@D)/work/cse_abstract.lef $(@D)/cse.lef --size $(call SETTING,keepout_size) \
 	    --layers "$(call SETTING,keepout_layers)"

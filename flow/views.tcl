@@ -1,5 +1,7 @@
 source flow/settings.tcl
 set out_dir $::env(STAGE_OUT)
+set work_dir $out_dir/work
+set sdc_corner $::env(VIEW_SDC_CORNER)
 set_thread_count $thread_count
 set ::clock_tree_built 1
 set view_corners [dict create SS $slow_libs TT $typical_libs FF $fast_libs]
@@ -8,7 +10,8 @@ set memory_note "Estimate: the SRAM macros ([join $macro_masters {, }]) have a t
 
 # TIMING MODEL OF ONE CORNER
 # With several corners loaded, the fast model would take the slow clock-to-output.
-if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
+set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : ""}]
+if {$step eq "model"} {
     set corner $::env(VIEW_CORNER)
     foreach lib [concat [dict get $view_corners $corner] $macro_libs] {
         read_liberty $lib
@@ -32,13 +35,51 @@ if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
     exit
 }
 
-# LIBRARIES AND DESIGN
-dict for {corner libs} $view_corners {
-    foreach lib $libs {
+# CONSTRAINTS OF ONE CORNER
+# Clock arrivals and reference pins come from a session with one corner alone. With every corner of both
+# modes loaded, func_TT read 101.5 ps, the shift mode's figure, against 177.7 alone.
+if {$step eq "constraints"} {
+    set corner $::env(VIEW_CORNER)
+    foreach lib [concat [dict get $view_corners $corner] $macro_libs] {
         read_liberty $lib
     }
+    read_db $::env(STAGE_IN)/cse.odb
+    extract_parasitics -ext_model_file $rc_rules -for_timing
+    foreach mode $modes {
+        set_mode $mode
+        define_scene ${mode}_$corner -mode $mode -liberty [concat [dict get $view_corners $corner] $macro_libs]
+    }
+    foreach mode $modes {
+        set_mode $mode
+        read_sdc [set sdc_$mode]
+        write_sdc -mode $mode $work_dir/cse_${mode}_$corner.sdc
+    }
+
+    # Reference registers of the hand-off SDC, which the corner of the SDC wrote first
+    set file [open $work_dir/arrival_$corner.txt w]
+    foreach mode $modes {
+        set scene ${mode}_$corner
+        set sdc $work_dir/cse_${mode}_$sdc_corner.sdc
+        set handle [open $sdc]
+        set text [read $handle]
+        close $handle
+        if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> name]} {
+            error "$sdc names no reference pin"
+        }
+        with_output_to_variable report { report_arrival -scene $scene -digits 3 [get_pins $name] }
+        if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+            error "no rising clock arrival at $name in $scene: $report"
+        }
+        set mean [mean_clock_arrival $clock_port $scene]
+        puts $file [list $mode $mean $name [expr {($early + $late) / 2.0 - $mean}]]
+    }
+    close $file
+    exit
 }
-foreach lib $macro_libs {
+
+# LIBRARIES AND DESIGN
+# Neither the abstract nor the parasitics depend on the corner, so the slow libraries serve.
+foreach lib [concat $slow_libs $macro_libs] {
     read_liberty $lib
 }
 read_db $::env(STAGE_IN)/cse.odb
@@ -56,19 +97,17 @@ foreach corner [dict keys $view_corners] {
 }
 
 # CONSTRAINTS
-# Every corner is loaded, so that the register that the port budgets count from is the one nearest the
-# mean clock arrival at all of them.
-extract_parasitics -ext_model_file $rc_rules -for_timing
+# The hand-off SDC of each mode is the SS session's, because setup at SS binds. With one corner loaded its
+# driving cells name no library, so a session at another corner takes that corner's buffer.
 foreach mode $modes {
-    set_mode $mode
-    dict for {corner libs} $view_corners {
-        define_scene ${mode}_$corner -mode $mode -liberty [concat $libs $macro_libs]
-    }
-}
-foreach mode $modes {
-    set_mode $mode
-    read_sdc [set sdc_$mode]
-    write_sdc -mode $mode $out_dir/cse_$mode.sdc
+    set file [open $work_dir/cse_${mode}_$sdc_corner.sdc]
+    set text [read $file]
+    close $file
+    set file [open $out_dir/cse_$mode.sdc w]
+    puts $file "# Reference pins from the $sdc_corner session alone, the register nearest the mean clock arrival there."
+    puts $file "# README.txt gives its offset from the mean at the other corners."
+    puts -nonewline $file $text
+    close $file
 }
 
 # README
@@ -79,9 +118,24 @@ set crossing [lmap layer [$tech getLayers] {
     expr {$level >= [tcl::mathfunc::min {*}$levels] && $level <= [tcl::mathfunc::max {*}$levels]
         && [$layer getName] ni $keepout_layers ? [$layer getName] : [continue]}
 }]
-set arrivals [lmap corner [dict keys $view_corners] {
-    format "%s %.1f ps" $corner [mean_clock_arrival $clock_port func_$corner]
-}]
+set arrival_rows {}
+foreach corner [dict keys $view_corners] {
+    set file [open $work_dir/arrival_$corner.txt]
+    set row [format "%-8s" $corner]
+    foreach line [split [string trim [read $file]] "\n"] {
+        lassign $line mode mean pin offset
+        dict set reference_pins $mode $pin
+        append row [format "%-12s%-12s" [format "%.1f ps" $mean] [format "%+.1f ps" $offset]]
+    }
+    close $file
+    lappend arrival_rows [string trimright $row]
+}
+set header [format "%-8s" Corner]
+set rule [format "%-8s" ------]
+foreach mode $modes {
+    append header [format "%-12s%-12s" "$mode mean" "reference"]
+    append rule [format "%-12s%-12s" ---------- ---------]
+}
 set file [open $out_dir/README.txt w]
 puts $file "Hand-off views of cse, written from the final layout.
 
@@ -96,12 +150,19 @@ cse.v            final netlist, without taps and fillers
 cse_SS.spef      parasitics; the platform's extraction rules have one model, so the three files are alike
 cse_TT.spef
 cse_FF.spef
-cse_func.sdc     constraints of each mode, self-contained
+cse_func.sdc     constraints of each mode, self-contained, for every corner
 cse_shift.sdc
 
 The SRAM macros have a typical view only, which the timing models use at every corner, so their figures
 are estimates.
 
-The port budgets count from the mean clock arrival at the registers, [join $arrivals {, }].
-The SDC names the register nearest it at every corner as the reference pin."
+The port budgets count from the mean clock arrival at the registers. Each corner's figures below come
+from a timing session with that corner alone. The SDC of each mode was written at $sdc_corner, because setup
+binds there, so its reference pin is the register nearest the $sdc_corner mean. The table gives the mean at
+each corner and how far the reference register's own arrival lies from it. The driving cells name no
+library, so that every corner takes its own buffer.
+
+[join [list [string trimright $header] [string trimright $rule] {*}$arrival_rows] "\n"]
+
+Reference pins: [join [lmap {mode pin} $reference_pins { format "%s %s" $mode $pin }] {, }]."
 close $file
