@@ -210,8 +210,13 @@ read-back-gds: view-ports
 	    $(call READ_BACK_RESULT,$(VIEW_WORK)/gds.log,gds)
 
 read-back-timing: view-ports
-	$(READ_BACK_ENV) $(call layout,flow/read_back_timing.tcl) > $(VIEW_WORK)/timing.log 2>&1; \
-	    $(call READ_BACK_RESULT,$(VIEW_WORK)/timing.log,timing)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(READ_BACK_ENV) VIEW_CORNER=$$corner $(call layout,flow/read_back_timing.tcl) \
+	        > $(VIEW_WORK)/timing_$$corner.log 2>&1; \
+	    $(call READ_BACK_RESULT,$(VIEW_WORK)/timing_$$corner.log,timing $$corner) || status=1; \
+	done; \
+	exit $$status
 
 # Each case breaks one view in a copy of the built ones, and its read-back must fail with the case's fault.
 test-view-read-back: $(BUILD)/views/done

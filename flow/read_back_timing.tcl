@@ -1,11 +1,12 @@
-set view_name timing
+set corner $::env(VIEW_CORNER)
+set view_name "timing $corner"
 source flow/read_back_common.tcl
 set view_dir $::env(VIEW_DIR)
-set view_corners {SS TT FF}
 
 # NETLIST
+# One corner a session, as sign-off times the block; with several loaded, the clock latencies mix them.
 set corner_libs [dict create SS $slow_libs TT $typical_libs FF $fast_libs]
-foreach lib [concat {*}[dict values $corner_libs] $macro_libs] {
+foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
     read_liberty $lib
 }
 if {[catch {read_verilog $view_dir/$top.v} message]} {
@@ -32,49 +33,43 @@ if {[dict size $found] != [dict size $ports]} {
 }
 
 # SCENES
-# Each mode at each corner, with that corner's parasitics, as the block is timed at sign-off.
-foreach corner $view_corners {
-    if {[catch {read_spef -name $corner $view_dir/${top}_$corner.spef} message]} {
-        fault "${top}_$corner.spef cannot be read: $message"
-        finish
-    }
+# Each mode at the corner, with the corner's parasitics
+if {[catch {read_spef -name $corner $view_dir/${top}_$corner.spef} message]} {
+    fault "${top}_$corner.spef cannot be read: $message"
+    finish
 }
 foreach mode $modes {
     set_mode $mode
-    foreach corner $view_corners {
-        define_scene ${mode}_$corner -mode $mode -liberty [concat [dict get $corner_libs $corner] $macro_libs] -spef $corner
-    }
+    define_scene ${mode}_$corner -mode $mode -liberty [concat [dict get $corner_libs $corner] $macro_libs] -spef $corner
 }
 
 # PARASITICS
 # Every driver that has a load must be annotated; outputs left open have no wire.
-foreach corner $view_corners {
-    set_scene func_$corner
-    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-    set open 0
-    foreach line [split $text "\n"] {
-        set name [string trim $line]
-        if {$name eq "" || [string match "Found *" $name]} continue
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            set pin [get_ports -quiet $name]
-        }
-        if {![llength $pin]} {
-            fault "${top}_$corner.spef: no pin or port $name"
-            continue
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-            fault "${top}_$corner.spef leaves $name unannotated"
-        } else {
-            incr open
-        }
+set_scene func_$corner
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set open 0
+foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
     }
-    if {![regexp {Found 0 partially} $text]} {
-        fault "${top}_$corner.spef annotates some drivers in part"
+    if {![llength $pin]} {
+        fault "${top}_$corner.spef: no pin or port $name"
+        continue
     }
-    report "${top}_$corner.spef: read, $open drivers without load and without wire"
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        fault "${top}_$corner.spef leaves $name unannotated"
+    } else {
+        incr open
+    }
 }
+if {![regexp {Found 0 partially} $text]} {
+    fault "${top}_$corner.spef annotates some drivers in part"
+}
+report "${top}_$corner.spef: read, $open drivers without load and without wire"
 
 # CONSTRAINTS
 # Each mode's SDC is read alone into its own scenes; a line that names nothing stops the read.
