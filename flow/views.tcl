@@ -55,7 +55,7 @@ if {$step eq "constraints"} {
         write_sdc -mode $mode $work_dir/cse_${mode}_$corner.sdc
     }
 
-    # Reference registers of the hand-off SDC, which the corner of the SDC wrote first
+    # Offset of the hand-off SDC's reference registers from this corner's mean
     set file [open $work_dir/arrival_$corner.txt w]
     foreach mode $modes {
         set scene ${mode}_$corner
@@ -105,7 +105,7 @@ foreach mode $modes {
     close $file
     set file [open $out_dir/cse_$mode.sdc w]
     puts $file "# Reference pins from the $sdc_corner session alone, the register nearest the mean clock arrival there."
-    puts $file "# README.txt gives its offset from the mean at the other corners."
+    puts $file "# README.txt gives their offsets from the mean at the other corners."
     puts -nonewline $file $text
     close $file
 }
