@@ -12,7 +12,7 @@ horizontal edges, grouped by x at the pin edges of the banks:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 341 gcell edges exceed the adjusted capacity by 351 tracks; all have free tracks.
+   global route: 341 gcell edges over the adjusted capacity by 351 tracks, each with free real tracks
    x = 86.07 um  113 tracks   (bank 4 and 12 pin edge at 86.87, descriptor 1 pin edge at 86.62)
    x = 48.45 to 49.59 um  89  (bank 2 and 10 pin edge at 50.31)
    x = 106.02 to 107.73 um  70  (bank 5 and 13 pin edge at 106.70)
