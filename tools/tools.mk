@@ -10,6 +10,8 @@ TOOL_VERSIONS = $(shell $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) --version; $
 # SYNTHESIS
 # $(call synthesize,OUT_DIR,FILE_LIST): netlist OUT_DIR/cse.v, inner stages in OUT_DIR/stages
 synthesize = $(SYNTHESIS_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2)
+# $(call synthesis_summary,LOG): the cell count and clock estimate line of a synthesis log
+synthesis_summary = grep -h "FLOW-040" $(1)
 
 # LAYOUT
 # $(call layout,SCRIPT), with STAGE_IN and STAGE_OUT in the environment
