@@ -61,7 +61,7 @@ synth: $(BUILD)/synth/done
 $(BUILD)/synth/done: $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	$(call synthesize,$(@D),$(RTL_LIST)) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
-	grep -h "FLOW-040" $(@D)/log
+	$(call synthesis_summary,$(@D)/log)
 	touch $@
 
 # LAYOUT
