@@ -247,7 +247,11 @@ if {[dict size $banks] == 16} {
             if {[$inst getOrient] ne $want} {
                 fail macros "bank $bank is [$inst getOrient], not $want as the $row row needs"
             }
-            if {[[$inst getBBox] yMin] != $y} {
+            # A north bank that reaches under the keep-out stands below it instead.
+            set under_keepout [expr {$row eq "north" && [[$inst getBBox] xMax] > $keepout_x0}]
+            if {$under_keepout && [[$inst getBBox] yMax] > $keepout_y0} {
+                fail macros "bank $bank reaches into the keep-out"
+            } elseif {!$under_keepout && [[$inst getBBox] yMin] != $y} {
                 fail macros "bank $bank is out of the $row row"
             }
             if {[[$inst getBBox] xMin] <= $x} {
