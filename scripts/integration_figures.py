@@ -721,11 +721,13 @@ def figures(arguments):
         notes.append(f'{Path(sources[f"lib_{corner}"]).name} comment: {comment}')
         notes += [f'{Path(sources[f"lib_{corner}"]).name} note: {text}' for text in comments[corner]
                   if not text.startswith('generated-by')]
-    arrivals = re.search(r'mean clock arrival at the registers, (.*?)\.\n', readme, re.S)
-    if not arrivals:
-        raise FigureError(f'{sources["readme"]}: no mean clock arrival line')
-    notes.append(f'README.txt: mean clock arrival {" ".join(arrivals.group(1).split())}')
-    for corner, value in re.findall(r'(SS|TT|FF) (-?[\d.]+) ps', arrivals.group(1)):
+    # The views' table: corner, func mean and reference offset, shift mean and reference offset
+    rows = re.findall(r'^(SS|TT|FF)\s+(-?[\d.]+) ps\s+([-+][\d.]+) ps\s+(-?[\d.]+) ps\s+([-+][\d.]+) ps\s*$', readme, re.M)
+    if sorted(row[0] for row in rows) != sorted(CORNERS):
+        raise FigureError(f'{sources["readme"]}: no mean clock arrival line for each corner')
+    notes.append('README.txt: mean clock arrival of func '
+                 + ', '.join(f'{corner} {func} ps (reference {offset} ps)' for corner, func, offset, _, _ in rows))
+    for corner, value, _, _, _ in rows:
         gap = number(value, sources['readme']) - mean[corner]
         if abs(gap) > 1.0:
             notes.append(f'README.txt\'s mean arrival at {corner} is {gap:+.1f} ps from the one-corner session\'s '
