@@ -71,3 +71,30 @@ with utilization of the core. Each run has its record beside this table.
      - 351
      - 0
      - 15,388 um2, 60%
+   * - Congestion at the frozen outline (sixteen global route trials)
+     - 0a3ccab to 0fe4537
+     - global route
+     - +66.7 (flow, last trial)
+     - 0
+     - +12.1 (FF, flow)
+     - 351 to 0
+     - 
+     - 15,628 um2, 61%
+   * - Review of the architecture changes, bench and design fixes
+     - 993e09f, 5120aa4
+     - bench, mutants, synthesis
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 50,609 cells
+   * - Final layout, sign-off run
+     - 2b3f7c0
+     - GDS, sign-off with --record
+     - +85.5 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 0
+     - 0
+     - 15,503 um2, 60.7%
