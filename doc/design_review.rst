@@ -223,8 +223,10 @@ only where that failed.
      - The table's words are summed while it is taken. The engine takes exactly the header's payload
        beats, writes at most the smaller count into the ring, discards the rest, flags
        ``PAYLOAD_LENGTH``, writes back every register and completes (Restore).
-     - ``errors``: headers above, equal to and below the table's sum, and 8,192-word headers over 40
-       and 200 registers, each followed by an exact restore.
+     - ``errors``: headers above, equal to and below the table's sum, 8,192-word headers over short
+       tables, tables of 3,200 words over a 1,000-word header, each within a bound on ``cmd_done``
+       and followed by an exact restore. These pass on the frozen design too: the stall was seen only
+       in a private run of the design work, so they stand as regressions.
    * - C4
      - The plan's floorplan (12 um channels, side bands, a 59 um band for 1,536 wires) did not add
        up to the core, and global route of the frozen outline left 351 tracks of overflow.
