@@ -113,7 +113,7 @@ Setup is read from the SS model with M at SS.
 
 .. figures: ports begin
 
-Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -128,54 +128,54 @@ Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off ru
      - headroom (ps)
    * - west
      - input
-     - ``rr_data[30]``
-     - 98.4
+     - ``rr_index[5]``
+     - 86.2
      - 375.0
      - 943 - 28 - 375 = 540.0
-     - 335.6
-     - 204.4
+     - 314.1
+     - 225.9
    * - west
      - output
-     - ``rr_ready``
-     - 576.9
+     - ``wb_index[3]``
+     - 485.8
      - 375.0
      - 943 - 28 - 375 = 540.0
-     - 339.7
-     - 200.3
+     - 257.9
+     - 282.1
    * - east
      - input
-     - ``sv_credit``
-     - 61.3
+     - ``rs_data[0]``
+     - 41.8
      - 470.0
      - 943 - 28 - 470 = 445.0
-     - 298.5
-     - 146.5
+     - 269.7
+     - 175.3
    * - east
      - output
-     - ``sv_data[161]``
-     - 557.4
+     - ``sv_data[195]``
+     - 541.2
      - 470.0
      - 943 - 28 - 470 = 445.0
-     - 320.2
-     - 124.8
+     - 313.3
+     - 131.7
    * - south
      - input
-     - ``scan_in[11]``
-     - 81.4
+     - ``csr_wdata[16]``
+     - 70.2
      - 510.0
      - 943 - 28 - 510 = 405.0
-     - 318.6
-     - 86.4
+     - 298.2
+     - 106.8
    * - south
      - output
-     - ``scan_out[7]``
-     - 495.4
+     - ``cmd_ready``
+     - 459.6
      - 510.0
      - 943 - 28 - 510 = 405.0
-     - 258.2
-     - 146.8
+     - 231.6
+     - 173.4
 
-Model: ``cse_SS.lib``. Mean clock arrival at SS: 237.2 ps.
+Model: ``cse_SS.lib``. Mean clock arrival at SS: 227.9 ps.
 
 .. figures: ports end
 
@@ -185,7 +185,7 @@ least the hold uncertainty less the external minimum delay.
 
 .. figures: hold begin
 
-Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -200,54 +200,54 @@ Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off ru
      - headroom (ps)
    * - west
      - input
-     - ``rr_data[30]``
-     - 116.1
+     - ``rr_index[5]``
+     - 104.0
      - 0.0
      - at most 0 - 8 = -8.0
-     - -28.6
-     - 20.6
+     - -34.4
+     - 26.4
    * - west
      - output
-     - ``wb_data[75]``
-     - 201.1
+     - ``wb_data[253]``
+     - 194.6
      - 0.0
      - at least 8 - 0 = 8.0
      - 56.3
      - 48.3
    * - east
      - input
-     - ``rs_data[132]``
-     - 109.5
+     - ``rs_data[173]``
+     - 100.5
      - 0.0
      - at most 0 - 8 = -8.0
-     - -35.3
-     - 27.3
+     - -37.9
+     - 29.9
    * - east
      - output
-     - ``sv_addr[3]``
-     - 220.2
+     - ``sv_addr[5]``
+     - 214.8
      - 0.0
      - at least 8 - 0 = 8.0
-     - 75.4
-     - 67.4
+     - 76.4
+     - 68.4
    * - south
      - input
-     - ``csr_wdata[23]``
-     - 111.9
+     - ``cmd_valid``
+     - 105.1
      - 0.0
      - at most 0 - 8 = -8.0
-     - -32.9
-     - 24.9
+     - -33.3
+     - 25.3
    * - south
      - output
-     - ``cmd_done``
-     - 202.2
+     - ``csr_rdata[8]``
+     - 197.1
      - 0.0
      - at least 8 - 0 = 8.0
-     - 57.4
-     - 49.4
+     - 58.7
+     - 50.7
 
-Model: ``cse_FF.lib``. Mean clock arrival at FF: 144.8 ps.
+Model: ``cse_FF.lib``. Mean clock arrival at FF: 138.4 ps.
 
 .. figures: hold end
 
@@ -266,7 +266,7 @@ the latest less the earliest arrival, each taken midway between its early and la
 
 .. figures: clock begin
 
-Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -282,35 +282,35 @@ Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off ru
      - spread (ps)
      - model min period (ps)
    * - SS
-     - 211.9
-     - 295.0
-     - 237.1
-     - 237.2
-     - 2769
-     - 225.3
-     - 260.4
-     - 35.1
-     - 887.6
+     - 208.2
+     - 300.6
+     - 227.9
+     - 227.9
+     - 2770
+     - 220.1
+     - 237.0
+     - 16.9
+     - 861.7
    * - TT
-     - 160.1
-     - 218.3
-     - 177.6
-     - 177.7
-     - 2769
-     - 170.4
-     - 196.1
-     - 25.7
-     - 616.9
+     - 154.2
+     - 219.8
+     - 170.3
+     - 170.3
+     - 2770
+     - 163.1
+     - 178.1
+     - 15.0
+     - 609.7
    * - FF
-     - 130.2
-     - 176.9
-     - 144.7
-     - 144.8
-     - 2769
+     - 124.3
+     - 175.3
      - 138.4
-     - 161.1
-     - 22.6
-     - 495.7
+     - 138.4
+     - 2770
+     - 131.6
+     - 145.5
+     - 14.0
+     - 489.8
 
 By edge, earliest to latest arrival at the port registers (count):
 
@@ -322,17 +322,17 @@ By edge, earliest to latest arrival at the port registers (count):
      - east
      - south
    * - SS
-     - 228.2 to 258.7 (1054)
-     - 229.6 to 260.4 (1583)
-     - 225.3 to 242.3 (132)
+     - 220.1 to 236.7 (1052)
+     - 225.5 to 237.0 (1583)
+     - 222.1 to 228.3 (135)
    * - TT
-     - 170.4 to 191.5 (1054)
-     - 173.3 to 196.1 (1583)
-     - 170.6 to 183.6 (132)
+     - 163.1 to 177.8 (1052)
+     - 168.4 to 178.1 (1583)
+     - 165.4 to 172.3 (135)
    * - FF
-     - 138.4 to 154.0 (1054)
-     - 142.4 to 161.1 (1583)
-     - 140.4 to 151.1 (132)
+     - 131.6 to 145.5 (1052)
+     - 136.3 to 145.1 (1583)
+     - 134.3 to 140.8 (135)
 
 .. figures: clock end
 
@@ -350,7 +350,7 @@ two levels, and the block's share must cover at least the figures below.
 
 .. figures: supply begin
 
-Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -402,19 +402,19 @@ Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off ru
      - power (mW)
      - worst at
    * - VDD
-     - 8.81
-     - 1.26
+     - 12.90
+     - 1.84
      - 2 %
      - 0.7
-     - 85.9
-     - gen_bank[2].u_bank.u_sram.u_macro (46.128, 151.632)
+     - 88.3
+     - clkbuf_5_8__f_core_clk (72.252, 47.25)
    * - VSS
-     - 9.83
-     - 1.40
+     - 13.80
+     - 1.97
      - 2 %
      - 0
-     - 85.9
-     - gen_bank[14].u_bank.u_sram.u_macro (119.244, 63.528)
+     - 88.3
+     - gen_bank[2].u_bank.u_sram.u_macro (46.128, 167.04)
 
 .. figures: supply end
 
@@ -426,7 +426,7 @@ abstract:
 
 .. figures: pins begin
 
-Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -444,28 +444,28 @@ Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off ru
      - 0.024
      - 0.192
      - 0.168
-     - 6.528 to 180.12
+     - 6.576 to 152.04
    * - west
      - M6
      - 522
      - 0.032
      - 0.192
      - 0.160
-     - 6.464 to 180
+     - 6.464 to 151.968
    * - east
      - M4
      - 535
      - 0.024
      - 0.144
      - 0.120
-     - 6.528 to 136.68
+     - 6.528 to 136.392
    * - east
      - M6
      - 535
      - 0.032
      - 0.128
      - 0.096
-     - 6.4 to 136.544
+     - 6.4 to 136.288
    * - south
      - M5
      - 67
@@ -485,7 +485,7 @@ Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off ru
 
 .. figures: keepout begin
 
-Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 - Die 157.248 x 186.57 um; OVERLAP outline (0 0 157.248 166.57), (0 166.57 137.248 186.57).
 - Keep-out 20 x 20 um at the northeast corner.
@@ -502,9 +502,9 @@ chain with an odd count of inversions delivers its pattern inverted.
 
 .. figures: scan begin
 
-Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
-16 chains hold 13233 flops, 827 to 828 a chain. The parity of the inversions along each chain:
+16 chains hold 13278 flops, 829 to 830 a chain. The parity of the inversions along each chain:
 
 .. list-table::
    :header-rows: 1
@@ -513,52 +513,52 @@ Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off ru
      - flops
      - inversions
    * - 0
-     - 827
+     - 829
      - odd
    * - 1
-     - 827
-     - odd
+     - 830
+     - even
    * - 2
-     - 827
-     - odd
+     - 830
+     - even
    * - 3
-     - 827
-     - odd
+     - 830
+     - even
    * - 4
-     - 827
-     - odd
+     - 830
+     - even
    * - 5
-     - 827
-     - odd
+     - 830
+     - even
    * - 6
-     - 827
-     - odd
+     - 830
+     - even
    * - 7
-     - 827
-     - odd
+     - 830
+     - even
    * - 8
-     - 827
+     - 829
      - odd
    * - 9
-     - 827
-     - odd
+     - 830
+     - even
    * - 10
-     - 827
-     - odd
+     - 830
+     - even
    * - 11
-     - 827
-     - odd
+     - 830
+     - even
    * - 12
-     - 827
-     - odd
+     - 830
+     - even
    * - 13
-     - 827
-     - odd
+     - 830
+     - even
    * - 14
-     - 827
-     - odd
+     - 830
+     - even
    * - 15
-     - 828
+     - 830
      - even
 
 .. figures: scan end
@@ -571,7 +571,7 @@ carry them:
 
 .. figures: views begin
 
-Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off run in ``/var/cache/tideway-cse/integration-dev/cse/signoff`` (verdict FAIL).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 - cse_SS.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_SS.lib note: Early times stand in the groups with an sdf_cond.
@@ -579,10 +579,8 @@ Computed from ``/var/cache/tideway-cse/integration-dev/cse`` and the sign-off ru
 - cse_TT.lib note: Early times stand in the groups with an sdf_cond.
 - cse_FF.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_FF.lib note: Early times stand in the groups with an sdf_cond.
-- README.txt: mean clock arrival SS 237.2 ps, TT 101.5 ps, FF 81.2 ps
-- README.txt's mean arrival at TT is -76.2 ps from the one-corner session's 177.7 ps
-- README.txt's mean arrival at FF is -63.6 ps from the one-corner session's 144.8 ps
-- reference pin of the budgets: ``u_pack_xbar.crossbar_select[0][0]$_DFF_P_/CLK``
+- README.txt: mean clock arrival of func SS 227.9 ps (reference +0.0 ps), TT 170.3 ps (reference +0.1 ps), FF 138.4 ps (reference -0.6 ps)
+- reference pin of the budgets: ``gen_bank[1].u_bank.write_data_q[48]$_DFF_P_/CLK``
 - case analysis: ``scan_en`` = 0
 
 .. figures: views end

@@ -98,3 +98,12 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 0
      - 15,503 um2, 60.7%
+   * - Release 1.0
+     - 9a07139
+     - GDS, views, sign-off, own checks (SIGNOFF PASS)
+     - +85.5 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 0
+     - 0
+     - 15,503 um2, 60.7%
