@@ -42,7 +42,7 @@ both is the same file. Figures that rest on the SRAM macros' typical-only views 
 | DRC and LVS | 0 violations (51,072 markers of 14 rules that stock blocks break too are not judged); LVS passed; router 0 violations; global route 0 tracks over capacity | release run, sign-off drc, lvs, routing; flow |
 | equivalence | final netlist equal to the synthesized one; RTL equal to it, 119 of 43,390 points on random cycles | release run, sign-off equiv and rtl |
 | coverage and mutants | lines 100% (1,054), branches 100% (409); mutants 30 of 30 and 20 of 20 | release run, sign-off coverage and mutants |
-| CI | `make ci` passed 14 of 14 steps in 23 min from a clean clone with an empty HOME | commit 192b5cc |
+| CI | `make ci` passed 14 of 14 steps in 16 min from a clean clone with an empty HOME (23 min at 192b5cc, with the sign-off run beside it) | commit ffbeca6 |
 
 ## Status
 
