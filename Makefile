@@ -250,6 +250,27 @@ signoff-run: $(if $(filter build/cse,$(BUILD)),,$(BUILD)/signoff.toml)
 signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(BUILD)/signoff.toml)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff_timing
 
+# DROP MAP
+# Static drop of each rail per layer, at the sign-off's power per instance with the specification's memory
+# power added: a map of each rail and the split of the drop at its worst point. Read the record of the
+# supply grid for how the split is taken. The heat map needs OpenROAD's GUI session.
+IR_MAP_DIR ?= $(BUILD)/ir_map
+IR_MAP_DEF ?= $(BUILD)/final/cse.def
+IR_MAP_POWER ?= $(BUILD)/signoff/power/instances.tsv
+IR_MAP_VOLTS := 0.7                   # the typical corner's supply
+IR_MAP_SCALE ?= 14.0                  # mV drawn in red
+.PHONY: ir-map
+ir-map:
+	mkdir -p $(IR_MAP_DIR)
+	scripts/ir_map.py power $(IR_MAP_POWER) signoff/cse.limits.toml signoff/cse.toml > $(IR_MAP_DIR)/power.txt
+	IR_DIR=$(IR_MAP_DIR) IR_DEF=$(IR_MAP_DEF) IR_POWER=$(IR_MAP_DIR)/power.txt IR_VOLTS=$(IR_MAP_VOLTS) \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init scripts/ir_map.tcl > $(IR_MAP_DIR)/log 2>&1 \
+	    || { tail -20 $(IR_MAP_DIR)/log; exit 1; }
+	grep -q "^IR MAP DONE" $(IR_MAP_DIR)/log || { tail -20 $(IR_MAP_DIR)/log; exit 1; }
+	scripts/ir_map.py report $(IR_MAP_DIR) $(IR_MAP_DEF) --lef $(call SETTING,macro_lefs) --volts $(IR_MAP_VOLTS) \
+	    --full-scale $(IR_MAP_SCALE) > $(IR_MAP_DIR)/split.txt || { cat $(IR_MAP_DIR)/split.txt; exit 1; }
+	cat $(IR_MAP_DIR)/split.txt
+
 # FINAL CHECKS
 # Our own checks on the final layout of an existing build: scan shift through every chain and the
 # four-state reset run on the final netlist, the SLVT share, the floorplan and scan check on the final DEF,
