@@ -1,10 +1,13 @@
 include = "signoff/cse.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/cse/final"           # -D layout=FOLDER judges another stage's DEF
+
 [files]
 synth = "build/cse/synth/cse.v"
-def = "build/cse/final/cse.def"
-gds = "build/cse/final/cse.gds"
+def = "$layout/cse.def"
+gds = "$layout/cse.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +34,11 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 mode = "func"
 workload = "test=workload"
+
+# The block's own share of the specification's static drop, so that the core grid keeps the other half
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
 
 [[allow]]
 what = "unread_input"
