@@ -130,13 +130,21 @@ $(BUILD)/final/cse.gds: $(BUILD)/final/done scripts/def2gds.py
 	    $(PICTURE) > $(BUILD)/final/picture_small.log 2>&1 || { tail -5 $(BUILD)/final/picture_small.log; exit 1; }
 
 # VIEWS
-# One session for each corner's Liberty, from constraints without the driving cells, which would
+# One session for each model's Liberty, from constraints without the driving cells, which would
 # otherwise count into every arc of the model. The abstract writer blocks the whole die, so the keep-out
 # is cut out of its outline and obstructions afterwards. The clock arrivals and the constraints also come
 # from one session a corner. The hand-off SDC of each mode is the one written at VIEW_SDC_CORNER, so that
 # corner runs first.
 VIEW_CORNERS := SS TT FF
 VIEW_SDC_CORNER := SS
+
+# Timing models as mode:corner:library. The func models hold scan_en low, so scan_en has its arcs in the
+# shift models only, which are written at the two ends. The func models keep the names that the
+# integration figures read.
+SHIFT_MODEL_CORNERS := SS FF
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),func:$(corner):cse_$(corner)) \
+    $(foreach corner,$(SHIFT_MODEL_CORNERS),shift:$(corner):cse_shift_$(corner))
+
 VIEW_ENV = STAGE_IN=$(BUILD)/final STAGE_OUT=$(@D) VIEW_SDC_CORNER=$(VIEW_SDC_CORNER)
 READ_BACK_FILES := flow/read_back_common.tcl flow/read_back_lef.tcl flow/read_back_liberty.tcl \
     flow/read_back_timing.tcl scripts/read_back_gds.py scripts/netlist_ports.py doc/pin_order.csv
@@ -147,10 +155,16 @@ views: $(BUILD)/views/done
 $(BUILD)/views/done: $(BUILD)/views/inputs.sha
 	rm -rf $(@D)/work && mkdir -p $(@D)/work
 	sed -e '/^set_driving_cell/d' constraints/cse_common.sdc > $(@D)/work/cse_common.sdc
-	sed -e 's|constraints/cse_common.sdc|$(@D)/work/cse_common.sdc|' constraints/cse_func.sdc > $(@D)/work/cse_func_model.sdc
-	for corner in $(VIEW_CORNERS); do \
-	    $(VIEW_ENV) VIEW_STEP=model VIEW_CORNER=$$corner VIEW_SDC=$(@D)/work/cse_func_model.sdc \
-	        $(call layout,flow/views.tcl) > $(@D)/work/log_$$corner 2>&1 || { tail -20 $(@D)/work/log_$$corner; exit 1; }; \
+	for mode in $(call SETTING,modes); do \
+	    sed -e 's|constraints/cse_common.sdc|$(@D)/work/cse_common.sdc|' constraints/cse_$$mode.sdc \
+	        > $(@D)/work/cse_$${mode}_model.sdc; \
+	    grep -q '^source $(@D)/work/cse_common.sdc$$' $(@D)/work/cse_$${mode}_model.sdc \
+	        || { echo "cse_$$mode.sdc does not source constraints/cse_common.sdc"; exit 1; }; \
+	done
+	for model in $(VIEW_MODELS); do \
+	    set -- $$(echo $$model | tr : ' '); \
+	    $(VIEW_ENV) VIEW_STEP=model VIEW_CORNER=$$2 VIEW_MODEL=$$3 VIEW_SDC=$(@D)/work/cse_$$1_model.sdc \
+	        $(call layout,flow/views.tcl) > $(@D)/work/log_$$3 2>&1 || { tail -20 $(@D)/work/log_$$3; exit 1; }; \
 	done
 	for corner in $(VIEW_SDC_CORNER) $(filter-out $(VIEW_SDC_CORNER),$(VIEW_CORNERS)); do \
 	    $(VIEW_ENV) VIEW_STEP=constraints VIEW_CORNER=$$corner $(call layout,flow/views.tcl) \
@@ -197,10 +211,11 @@ read-back-lef: view-ports
 
 read-back-liberty: view-ports
 	@status=0; \
-	for corner in $(VIEW_CORNERS); do \
-	    $(READ_BACK_ENV) VIEW_FILE=$(VIEW_DIR)/cse_$$corner.lib $(call layout,flow/read_back_liberty.tcl) \
-	        > $(VIEW_WORK)/liberty_$$corner.log 2>&1; \
-	    $(call READ_BACK_RESULT,$(VIEW_WORK)/liberty_$$corner.log,liberty cse_$$corner) || status=1; \
+	for model in $(VIEW_MODELS); do \
+	    set -- $$(echo $$model | tr : ' '); \
+	    $(READ_BACK_ENV) VIEW_FILE=$(VIEW_DIR)/$$3.lib VIEW_MODE=$$1 $(call layout,flow/read_back_liberty.tcl) \
+	        > $(VIEW_WORK)/liberty_$$3.log 2>&1; \
+	    $(call READ_BACK_RESULT,$(VIEW_WORK)/liberty_$$3.log,liberty $$3) || status=1; \
 	done; \
 	exit $$status
 

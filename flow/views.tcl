@@ -8,19 +8,20 @@ set view_corners [dict create SS $slow_libs TT $typical_libs FF $fast_libs]
 set memory_note "Estimate: the SRAM macros ([join $macro_masters {, }]) have a typical view only, which this model\
     uses at every corner."
 
-# TIMING MODEL OF ONE CORNER
+# TIMING MODEL OF ONE MODE AND CORNER
 # With several corners loaded, the fast model would take the slow clock-to-output.
 set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : ""}]
 if {$step eq "model"} {
     set corner $::env(VIEW_CORNER)
+    set library $::env(VIEW_MODEL)
     foreach lib [concat [dict get $view_corners $corner] $macro_libs] {
         read_liberty $lib
     }
     read_db $::env(STAGE_IN)/cse.odb
     extract_parasitics -ext_model_file $rc_rules -for_timing
     read_sdc $::env(VIEW_SDC)
-    set model $out_dir/cse_$corner.lib
-    write_timing_model -library_name cse_$corner $model
+    set model $out_dir/$library.lib
+    write_timing_model -library_name $library $model
 
     # The library's own comment attribute carries the note, so it travels with the file.
     set file [open $model]
@@ -143,9 +144,11 @@ cse.gds          layout with the cell layouts merged in
 cse.lef          abstract; the northeast $keepout_size x $keepout_size um keep-out is cut out of its outline
                  (OVERLAP) and out of the obstructions on every layer but [join $crossing {, }], which the
                  block's wires may cross
-cse_SS.lib       timing models of the func mode, one session each, from constraints without driving cells
-cse_TT.lib
+cse_SS.lib       timing models of the func mode, with scan_en low, one session each, from constraints
+cse_TT.lib       without driving cells
 cse_FF.lib
+cse_shift_SS.lib timing models of the shift mode, with scan_en free, written like those of func
+cse_shift_FF.lib
 cse.v            final netlist, without taps and fillers
 cse_SS.spef      parasitics; the platform's extraction rules have one model, so the three files are alike
 cse_TT.spef
