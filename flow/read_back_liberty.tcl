@@ -37,6 +37,53 @@ foreach name [dict keys $found] {
     }
 }
 
+# ARCS
+# Every input but the clock has its setup and hold check against core_clk, and every output its arc from
+# core_clk. The register port ignores csr_addr[1:0], and func holds scan_en low, so those have none.
+set arcless [dict create func {scan_en csr_addr[1] csr_addr[0]} shift {csr_addr[1] csr_addr[0]}]
+set mode $::env(VIEW_MODE)
+if {![dict exists $arcless $mode]} {
+    fault "no rule for the arcs of mode $mode"
+    finish
+}
+with_output_to_variable text { report_lib_cell $library_name/$top }
+set arcs [dict create]
+set from ""
+foreach line [split $text "\n"] {
+    if {[regexp {^ (\S+) -> (\S+)$} $line -> from to]} {
+        continue
+    }
+    if {$from ne "" && [regexp {^  ([a-zA-Z][a-zA-Z ]*)$} $line -> role]} {
+        dict lappend arcs $to [list $from $role]
+    }
+    set from ""
+}
+if {![dict size $arcs]} {
+    fault "no arcs read from the report of $library_name/$top"
+    finish
+}
+set counted 0
+dict for {name direction} $found {
+    if {$name eq $clock_port} continue
+    set pin_arcs [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+    if {$name in [dict get $arcless $mode]} {
+        if {[llength $pin_arcs]} {
+            fault "port $name has [llength $pin_arcs] arcs, mode $mode gives it none"
+        }
+        continue
+    }
+    set roles [lmap arc $pin_arcs { expr {[lindex $arc 0] eq $clock_port ? [lindex $arc 1] : [continue]} }]
+    set complete 1
+    foreach role [expr {$direction eq "input" ? {setup hold} : {{Reg Clk to Q}}}] {
+        if {$role ni $roles} {
+            fault "port $name has no $role arc from $clock_port"
+            set complete 0
+        }
+    }
+    incr counted $complete
+}
+report "$counted ports with their arcs from $clock_port, none on [join [dict get $arcless $mode] {, }]"
+
 # NOTE ON THE MEMORIES
 set file [open $view]
 set head [read $file 2000]
