@@ -20,7 +20,9 @@ Views
    * - ``cse.lef``
      - abstract for placement and routing at the core level, with the keep-out cut out of it
    * - ``cse_SS.lib``, ``cse_TT.lib``, ``cse_FF.lib``
-     - timing models, one per corner
+     - timing models of mode ``func``, one per corner
+   * - ``cse_shift_SS.lib``, ``cse_shift_FF.lib``
+     - timing models of mode ``shift`` at the slow and the fast corner
    * - ``cse.v``
      - the final netlist, without taps and fillers
    * - ``cse_SS.spef``, ``cse_TT.spef``, ``cse_FF.spef``
@@ -52,14 +54,59 @@ the sensor are placed as fixed instances.
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written in a session of its own, with only its corner's cell libraries loaded, from the
-``func`` constraints, the extracted parasitics and the propagated clock tree. The models assume:
+Each model is written in a session of its own, with only its corner's cell libraries loaded, from its
+mode's constraints, the extracted parasitics and the propagated clock tree. The models by mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - models
+     - mode
+     - ``scan_en``
+     - use at the core level
+   * - ``cse_SS.lib``, ``cse_TT.lib``, ``cse_FF.lib``
+     - ``func``
+     - held low, no arc
+     - functional timing at 943 ps
+   * - ``cse_shift_SS.lib``, ``cse_shift_FF.lib``
+     - ``shift``
+     - free, with setup and hold against ``core_clk``
+     - scan shift at 10 ns and the distribution of ``scan_en``
+
+Setup is read from a mode's SS model and hold from its FF model. There is no shift model at TT. Every
+model assumes:
 
 - no driving cell on the inputs, so the core's own drivers count once;
 - the block's derates (5% on cells and nets, 10% on the memories), which are inside every arc and check,
   so the core's derates should leave the block's cell out;
-- no clock uncertainty, except in the clock pin's minimum period;
-- ``scan_en`` low, so the models have no shift paths; shift is timed at block level.
+- no clock uncertainty, except in the clock pin's minimum period.
+
+The scan ports have their arcs in both modes. A scan flop keeps its setup and hold check on the scan
+input with ``scan_en`` low, so ``scan_in`` has them in the func models too, and ``scan_out`` has its
+clock-to-output in both. Apart from ``scan_en``, the arcs of a shift model agree with those of the func
+model at the same corner within 0.01 ps. The two address bits that the register port ignores,
+``csr_addr[1:0]``, have no arc in any model.
+
+``scan_en`` reaches every scan flop through a buffer tree, so its setup time is longer than the
+func period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - setup (ps)
+     - hold (ps)
+   * - ``cse_shift_SS.lib``
+     - 1095 to 1187
+     - 92 to 175
+   * - ``cse_shift_FF.lib``
+     - 632 to 723
+     - 64 to 115
+
+The ranges span the models' tables, with slews up to 320 ps at both pins. They come from the run of
+``make views`` at commit 822c8b1 in ``/var/cache/tideway-cse/build-shiftviews/cse``. A change of
+``scan_en`` must therefore reach the pin more than one func cycle ahead of the clock edge that samples
+it. At the 10 ns shift period this leaves ample room.
 
 Placement at the core level
 ---------------------------
@@ -606,9 +653,11 @@ views' README gives a mean arrival for each corner from a session with every cor
 differ from the one-corner sessions, the section above lists the difference, and the one-corner figures
 are the ones used here.
 
-The models are written in mode ``func`` with ``scan_en`` held low. ``scan_en`` has no arc in them, and
-shift timing at 100 MHz was checked at block level only. The two ignored address bits of the register
-port have no arc either.
+The shift models were read back for their ports and arcs only. No timing session was run with them,
+at the core level or of the model alone, so the shift at 100 MHz was timed at the block level only. In
+the run of ``make views`` at commit 822c8b1, the read-back of the hand-off constraints gave a worst shift
+setup slack of 8066.5 ps at SS and a worst shift hold slack of 9.8 ps at FF. The two ignored address bits of the register port have no
+arc in any model.
 
 The three SPEF files come from the platform's single extraction model, so no RC corner spread is in
 the views, and no coupling or noise figures are delivered. The static drop is taken with ideal supplies
