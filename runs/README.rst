@@ -107,3 +107,12 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 0
      - 15,503 um2, 60.7%
+   * - Cell growth with the review fixes
+     - 0a3ccab, 9a07139
+     - synthesis, flat and with the modules kept
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 50,007 to 50,609 cells
