@@ -39,12 +39,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # MACRO GRID
-# M5 straps cross each memory and land on its M4 supply bars.
+# M5 straps cross each memory and land on its M4 supply bars. The memories draw three quarters of the
+# block's power, so M7 over them is twice as dense as the core's and takes their current up to M8.
 define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid memories -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
-    -pitch [expr {[dict get $m5_strap pitch] / 2}] -offset 1.0
+    -pitch $macro_m5_pitch -offset 1.0
+add_pdn_stripe -grid memories -layer M7 -width [dict get $macro_m7_strap width] \
+    -spacing [dict get $macro_m7_strap spacing] -pitch [dict get $macro_m7_strap pitch] \
+    -offset [dict get $macro_m7_strap offset]
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen
 

@@ -101,11 +101,16 @@ set tap_distance 25
 
 # POWER GRID
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# M5 pairs every 2.7 um keep the M1 and M2 rails' runs short, beside the memories' halos too. The offset
+# keeps every pair 0.2 um or more from the memories' pin edges, whose corners route out of the channels.
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.672}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.4 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+# M8 carries no signal, so its straps are as wide as the layer allows and about four of each rail cross a staging memory.
+set m8_strap {width 2.0 spacing 1.6 pitch 7.2 offset 4.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set macro_m5_pitch 1.35             ;# six pairs over a staging macro, onto its M4 bars
+set macro_m7_strap {width 0.544 spacing 0.4 pitch 4.0 offset 1.5}
 set ring_layers {M8 M9}
 set ring_width 1.6
 set ring_spacing 1.0
