@@ -6,15 +6,19 @@ source flow/scenes.tcl
 
 # TIMING ON THE ROUTED WIRES
 extract_parasitics -ext_model_file $rc_rules -for_timing
+# Flat timing at the core level reads hold inside a block 4 to 6 ps worse than the block alone, so the routed
+# database is repaired again where a hold path keeps less than this.
+set routed_hold_floor 6.0
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max -0.001 -group_path_count 1]]
-set hold_misses [llength [find_timing_paths -path_delay min -slack_max -0.001 -group_path_count 1]]
+set hold_misses [llength [find_timing_paths -path_delay min -slack_max [expr {$routed_hold_floor - 0.001}] \
+    -group_path_count 1]]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-# Only where a path or a limit misses on the routed wires, and only the nets that the repair touches are routed
-# again.
+# Only where a path or a limit misses on the routed wires, or hold falls under its floor, and only the nets that
+# the repair touches are routed again.
 if {$setup_misses || $hold_misses || $limit_misses} {
     global_route -start_incremental
     repair_design
@@ -35,7 +39,7 @@ if {$setup_misses || $hold_misses || $limit_misses} {
     write_def $out_dir/cse.def
 } else {
     # Extraction has dropped the router's patches from this session, so the routed files go on as they are.
-    puts "ECO: no path misses setup or hold and no limit is broken, the routed database stays as it is"
+    puts "ECO: no path misses setup or the hold floor and no limit is broken, the routed database stays as it is"
     file copy -force $::env(STAGE_IN)/cse.odb $::env(STAGE_IN)/cse.def $out_dir
     if {![regexp -line {^router_violations (\d+)$} [read [open $::env(STAGE_IN)/summary.txt]] -> violations]} {
         error "no router violation count in $::env(STAGE_IN)/summary.txt"
