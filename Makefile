@@ -274,11 +274,13 @@ IR_MAP_DEF ?= $(BUILD)/final/cse.def
 IR_MAP_POWER ?= $(BUILD)/signoff/power/instances.tsv
 IR_MAP_VOLTS := 0.7                   # the typical corner's supply
 IR_MAP_SCALE ?= 14.0                  # mV drawn in red
+# A grid trial (scripts/grid_trials/NAME.tcl) replaces the layout's grid before the drop is solved.
+IR_MAP_TRIAL ?=
 .PHONY: ir-map
 ir-map:
 	mkdir -p $(IR_MAP_DIR)
 	scripts/ir_map.py power $(IR_MAP_POWER) signoff/cse.limits.toml signoff/cse.toml > $(IR_MAP_DIR)/power.txt
-	IR_DIR=$(IR_MAP_DIR) IR_DEF=$(IR_MAP_DEF) IR_POWER=$(IR_MAP_DIR)/power.txt IR_VOLTS=$(IR_MAP_VOLTS) \
+	IR_DIR=$(IR_MAP_DIR) IR_DEF=$(IR_MAP_DEF) IR_POWER=$(IR_MAP_DIR)/power.txt IR_VOLTS=$(IR_MAP_VOLTS) IR_TRIAL=$(IR_MAP_TRIAL) \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init scripts/ir_map.tcl > $(IR_MAP_DIR)/log 2>&1 \
 	    || { tail -20 $(IR_MAP_DIR)/log; exit 1; }
 	grep -q "^IR MAP DONE" $(IR_MAP_DIR)/log || { tail -20 $(IR_MAP_DIR)/log; exit 1; }

@@ -11,6 +11,13 @@ read_def $::env(IR_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# GRID TRIAL
+if {[info exists ::env(IR_TRIAL)] && $::env(IR_TRIAL) ne ""} {
+    source $::env(IR_TRIAL)
+    source scripts/grid_trial.tcl
+    puts "grid of trial $::env(IR_TRIAL)"
+}
+
 # SHEET AND VIA RESISTANCE
 # The platform gives ohms per um at each layer's minimum width. M8 and M9, which it leaves out, take M7's sheet.
 set file [open $platform_dir/setRC.tcl]

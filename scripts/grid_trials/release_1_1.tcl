@@ -1,0 +1,5 @@
+# Release 1.1, as flow/settings.tcl sets it
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.672}
+set m8_strap {width 2.0 spacing 1.6 pitch 7.2 offset 4.0}
+set macro_m5_pitch 1.35
+set macro_m7_strap {width 0.544 spacing 0.4 pitch 4.0 offset 1.5}
