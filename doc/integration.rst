@@ -393,7 +393,10 @@ the abstract gives them.
 The static drop is the sign-off run's, with the supply held ideal at the M9 straps and the
 specification's macro power added to the power that the macros' Liberty gives. The specification's limit
 covers the drop of the core grid and the block's together, so the core owner shares it out between the
-two levels, and the block's share must cover at least the figures below.
+two levels. Since release 1.1 the block holds its own drop to 1.0% per rail, half of the limit, as a goal
+of its sign-off run, so the core grid has at least the other half. The table gives what the block
+leaves. The M9 straps' positions, width and pitch are those of release 1.0, and only the grid below M9
+changed, so the core's landing points stand.
 
 .. figures: supply begin
 

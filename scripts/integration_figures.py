@@ -656,8 +656,10 @@ def figures(arguments):
             raise FigureError(f'{report_path}: cannot read the ir item drop/{net}')
         limit = where.group(1)
         ir_rows.append([net, f'{log["drop"] * 1000:.2f}', f'{log["percent"]:.2f}', f'{limit} %',
-                        f'{log["supply"]:g}', f'{log["power"] * 1000:.1f}', f'{where.group(2)} ({where.group(3)})'])
-    ir_header = ['rail', 'worst drop (mV)', 'drop (%)', 'limit', 'supply (V)', 'power (mW)', 'worst at']
+                        f'{float(limit) - log["percent"]:.2f}', f'{log["supply"]:g}', f'{log["power"] * 1000:.1f}',
+                        f'{where.group(2)} ({where.group(3)})'])
+    ir_header = ['rail', 'worst drop (mV)', 'drop (%)', 'limit', 'left to the core grid (%)', 'supply (V)',
+                 'power (mW)', 'worst at']
     lines += ['', f'static drop: {sources["ir_VDD"]}, {sources["ir_VSS"]} and the ir check in {report_path}',
               'fed at the M9 straps above; the power includes the specification\'s macro power', '']
     lines += table(ir_header, ir_rows)
