@@ -272,15 +272,19 @@ signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(BUILD)/
 IR_MAP_DIR ?= $(BUILD)/ir_map
 IR_MAP_DEF ?= $(BUILD)/final/cse.def
 IR_MAP_POWER ?= $(BUILD)/signoff/power/instances.tsv
-IR_MAP_VOLTS := 0.7                   # the typical corner's supply
-IR_MAP_SCALE ?= 14.0                  # mV drawn in red
+# The typical corner's supply, and the drop in mV that the maps draw in red
+IR_MAP_VOLTS := 0.7
+IR_MAP_SCALE ?= 14.0
 # A grid trial (scripts/grid_trials/NAME.tcl) replaces the layout's grid before the drop is solved.
 IR_MAP_TRIAL ?=
+# skip: another layout's power table applied by instance name, for a comparison only
+IR_MAP_UNMATCHED ?=
 .PHONY: ir-map
 ir-map:
 	mkdir -p $(IR_MAP_DIR)
 	scripts/ir_map.py power $(IR_MAP_POWER) signoff/cse.limits.toml signoff/cse.toml > $(IR_MAP_DIR)/power.txt
 	IR_DIR=$(IR_MAP_DIR) IR_DEF=$(IR_MAP_DEF) IR_POWER=$(IR_MAP_DIR)/power.txt IR_VOLTS=$(IR_MAP_VOLTS) IR_TRIAL=$(IR_MAP_TRIAL) \
+	    IR_UNMATCHED=$(IR_MAP_UNMATCHED) \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init scripts/ir_map.tcl > $(IR_MAP_DIR)/log 2>&1 \
 	    || { tail -20 $(IR_MAP_DIR)/log; exit 1; }
 	grep -q "^IR MAP DONE" $(IR_MAP_DIR)/log || { tail -20 $(IR_MAP_DIR)/log; exit 1; }

@@ -194,6 +194,14 @@ def report(args):
     volts = args.volts
     for net in ("VDD", "VSS"):
         point = worst(folder, net, volts)
+        for name in args.at:
+            box = next((b for b in boxes if b[0] == name), None)
+            if not box:
+                raise MapError(f"no memory {name} in the DEF")
+            centre = ((box[1] + box[3]) / 2, (box[2] + box[4]) / 2)
+            window, levels, rows = split(folder, net, (0.0, name, *centre), boxes)
+            print(f"{net}: at {name}: " + ", ".join(f"{label} {part:.2f}" for label, part in rows)
+                  + f", sum {sum(part for _, part in rows):.2f} mV")
         window, levels, rows = split(folder, net, point, boxes)
         draw(folder, net, die, boxes, args.full_scale, folder / f"drop_{net}.png")
         total = sum(part for _, part in rows)
@@ -222,6 +230,7 @@ def main():
     maps.add_argument("--lef", nargs="+", required=True, help="the memories' LEFs")
     maps.add_argument("--volts", type=float, default=0.7)
     maps.add_argument("--full-scale", type=float, default=14.0, help="mV shown in red")
+    maps.add_argument("--at", nargs="*", default=[], help="memories whose split is printed too")
     maps.set_defaults(run=report)
     args = parser.parse_args()
     try:

@@ -46,11 +46,20 @@ set_pdnsim_net_voltage -net VDD -voltage $::env(IR_VOLTS)
 set_pdnsim_net_voltage -net VSS -voltage 0
 set file [open $::env(IR_POWER)]
 set count 0
+set unmatched 0
+set unmatched_watts 0.0
+# Another layout's power table may be applied by instance name, for a comparison only (IR_UNMATCHED=skip).
+set skip [expr {[info exists ::env(IR_UNMATCHED)] && $::env(IR_UNMATCHED) eq "skip"}]
 while {[gets $file line] >= 0} {
     lassign $line name watts
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL" && $skip} {
+        incr unmatched
+        set unmatched_watts [expr {$unmatched_watts + $watts}]
+        continue
     }
     if {$inst eq "NULL"} {
         error "instance $name of the power table is not in the layout"
@@ -60,6 +69,10 @@ while {[gets $file line] >= 0} {
 }
 close $file
 puts "power of $count instances"
+if {$unmatched} {
+    puts [format "NOTE: %d instances of the power table, %.2f mW, are not in this layout and are left out" \
+        $unmatched [expr {$unmatched_watts * 1e3}]]
+}
 
 # DROP PER LAYER
 # The nets are fed over their block pins, which are the M9 straps.
