@@ -175,54 +175,54 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - headroom (ps)
    * - west
      - input
-     - ``rr_index[5]``
-     - 86.2
+     - ``rr_data[343]``
+     - 78.3
      - 375.0
      - 943 - 28 - 375 = 540.0
-     - 314.1
-     - 225.9
+     - 312.1
+     - 227.9
    * - west
      - output
-     - ``wb_index[3]``
-     - 485.8
+     - ``wb_data[493]``
+     - 537.3
      - 375.0
      - 943 - 28 - 375 = 540.0
-     - 257.9
-     - 282.1
+     - 303.6
+     - 236.4
    * - east
      - input
-     - ``rs_data[0]``
-     - 41.8
+     - ``rs_data[348]``
+     - 40.2
      - 470.0
      - 943 - 28 - 470 = 445.0
-     - 269.7
-     - 175.3
+     - 274.0
+     - 171.0
    * - east
      - output
-     - ``sv_data[195]``
-     - 541.2
+     - ``sv_data[203]``
+     - 565.7
      - 470.0
      - 943 - 28 - 470 = 445.0
-     - 313.3
-     - 131.7
+     - 331.9
+     - 113.1
    * - south
      - input
-     - ``csr_wdata[16]``
-     - 70.2
+     - ``scan_in[4]``
+     - 57.8
      - 510.0
      - 943 - 28 - 510 = 405.0
-     - 298.2
-     - 106.8
+     - 291.5
+     - 113.5
    * - south
      - output
      - ``cmd_ready``
-     - 459.6
+     - 462.6
      - 510.0
      - 943 - 28 - 510 = 405.0
-     - 231.6
-     - 173.4
+     - 228.9
+     - 176.1
 
-Model: ``cse_SS.lib``. Mean clock arrival at SS: 227.9 ps.
+Model: ``cse_SS.lib``. Mean clock arrival at SS: 233.7 ps.
 
 .. figures: ports end
 
@@ -247,54 +247,54 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - headroom (ps)
    * - west
      - input
-     - ``rr_index[5]``
-     - 104.0
+     - ``rr_data[405]``
+     - 105.9
      - 0.0
      - at most 0 - 8 = -8.0
-     - -34.4
-     - 26.4
+     - -37.5
+     - 29.5
    * - west
      - output
-     - ``wb_data[253]``
-     - 194.6
+     - ``wb_data[200]``
+     - 199.2
      - 0.0
      - at least 8 - 0 = 8.0
-     - 56.3
-     - 48.3
+     - 55.7
+     - 47.7
    * - east
      - input
-     - ``rs_data[173]``
-     - 100.5
+     - ``rs_data[66]``
+     - 102.2
      - 0.0
      - at most 0 - 8 = -8.0
-     - -37.9
-     - 29.9
+     - -41.2
+     - 33.2
    * - east
      - output
-     - ``sv_addr[5]``
-     - 214.8
+     - ``sv_addr[0]``
+     - 213.1
      - 0.0
      - at least 8 - 0 = 8.0
-     - 76.4
-     - 68.4
+     - 69.6
+     - 61.6
    * - south
      - input
-     - ``cmd_valid``
-     - 105.1
+     - ``cmd_warp[3]``
+     - 99.6
      - 0.0
      - at most 0 - 8 = -8.0
-     - -33.3
-     - 25.3
+     - -43.9
+     - 35.9
    * - south
      - output
-     - ``csr_rdata[8]``
-     - 197.1
+     - ``scan_out[14]``
+     - 192.7
      - 0.0
      - at least 8 - 0 = 8.0
-     - 58.7
-     - 50.7
+     - 49.2
+     - 41.2
 
-Model: ``cse_FF.lib``. Mean clock arrival at FF: 138.4 ps.
+Model: ``cse_FF.lib``. Mean clock arrival at FF: 143.5 ps.
 
 .. figures: hold end
 
@@ -329,35 +329,35 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - spread (ps)
      - model min period (ps)
    * - SS
-     - 208.2
-     - 300.6
-     - 227.9
-     - 227.9
-     - 2770
-     - 220.1
-     - 237.0
-     - 16.9
-     - 861.7
+     - 209.3
+     - 296.5
+     - 233.7
+     - 233.7
+     - 2773
+     - 222.9
+     - 250.0
+     - 27.0
+     - 896.3
    * - TT
-     - 154.2
-     - 219.8
-     - 170.3
-     - 170.3
-     - 2770
-     - 163.1
-     - 178.1
-     - 15.0
-     - 609.7
+     - 157.4
+     - 218.6
+     - 175.6
+     - 175.7
+     - 2773
+     - 167.2
+     - 188.1
+     - 20.9
+     - 639.1
    * - FF
-     - 124.3
-     - 175.3
-     - 138.4
-     - 138.4
-     - 2770
-     - 131.6
-     - 145.5
-     - 14.0
-     - 489.8
+     - 128.3
+     - 175.6
+     - 143.4
+     - 143.5
+     - 2773
+     - 136.0
+     - 154.1
+     - 18.2
+     - 502.1
 
 By edge, earliest to latest arrival at the port registers (count):
 
@@ -369,17 +369,17 @@ By edge, earliest to latest arrival at the port registers (count):
      - east
      - south
    * - SS
-     - 220.1 to 236.7 (1052)
-     - 225.5 to 237.0 (1583)
-     - 222.1 to 228.3 (135)
+     - 223.8 to 247.7 (1054)
+     - 225.3 to 250.0 (1583)
+     - 222.9 to 240.6 (136)
    * - TT
-     - 163.1 to 177.8 (1052)
-     - 168.4 to 178.1 (1583)
-     - 165.4 to 172.3 (135)
+     - 168.5 to 186.0 (1054)
+     - 169.3 to 188.1 (1583)
+     - 167.2 to 181.0 (136)
    * - FF
-     - 131.6 to 145.5 (1052)
-     - 136.3 to 145.1 (1583)
-     - 134.3 to 140.8 (135)
+     - 136.8 to 151.7 (1054)
+     - 137.2 to 154.1 (1583)
+     - 136.0 to 148.9 (136)
 
 .. figures: clock end
 
@@ -448,23 +448,26 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - worst drop (mV)
      - drop (%)
      - limit
+     - left to the core grid (%)
      - supply (V)
      - power (mW)
      - worst at
    * - VDD
-     - 12.90
-     - 1.84
+     - 4.02
+     - 0.57
      - 2 %
+     - 1.43
      - 0.7
-     - 88.3
-     - clkbuf_5_8__f_core_clk (72.252, 47.25)
+     - 87.9
+     - clkbuf_4_6__f_core_clk (72.252, 46.17)
    * - VSS
-     - 13.80
-     - 1.97
+     - 4.01
+     - 0.57
      - 2 %
+     - 1.43
      - 0
-     - 88.3
-     - gen_bank[2].u_bank.u_sram.u_macro (46.128, 167.04)
+     - 87.9
+     - clkbuf_leaf_9_core_clk (52.92, 72.36)
 
 .. figures: supply end
 
@@ -629,8 +632,8 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
 - cse_TT.lib note: Early times stand in the groups with an sdf_cond.
 - cse_FF.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_FF.lib note: Early times stand in the groups with an sdf_cond.
-- README.txt: mean clock arrival of func SS 227.9 ps (reference +0.0 ps), TT 170.3 ps (reference +0.1 ps), FF 138.4 ps (reference -0.6 ps)
-- reference pin of the budgets: ``gen_bank[1].u_bank.write_data_q[48]$_DFF_P_/CLK``
+- README.txt: mean clock arrival of func SS 233.7 ps (reference -0.0 ps), TT 175.7 ps (reference -0.2 ps), FF 143.5 ps (reference -0.0 ps)
+- reference pin of the budgets: ``u_pack_xbar.crossbar_data[420]$_DFF_P_/CLK``
 - case analysis: ``scan_en`` = 0
 
 .. figures: views end
