@@ -116,3 +116,12 @@ with utilization of the core. Each run has its record beside this table.
      - 
      - 
      - 50,007 to 50,609 cells
+   * - Supply grid for a static drop of 1%
+     - 575dabf, e82e286
+     - grid trials on the 1.0 layout; GDS, sign-off with --record (3cee22a)
+     - +55.4 (sign-off)
+     - 0
+     - +10.9 (FF, sign-off)
+     - 0
+     - 0
+     - 60.7%; drop 0.57% both rails
