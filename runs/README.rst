@@ -125,3 +125,12 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 0
      - 60.7%; drop 0.57% both rails
+   * - Release 1.1
+     - 506465e
+     - GDS, views, sign-off, own checks (SIGNOFF PASS)
+     - +55.4 (sign-off)
+     - 0
+     - +10.9 (FF, sign-off)
+     - 0
+     - 0
+     - 60.7%; drop 0.57% both rails
