@@ -10,9 +10,10 @@ and two descriptor macros.
 ![floorplan](doc/floorplan_small.png)
 
 The block is signed off as release 1.1: `make signoff` from a clean checkout of commit 506465e ended
-in **SIGNOFF PASS** (29 checks passed, five not applicable, the recorded figures matched), with each of the own checks on the final layout passing (record
-"Release 1.1" in `runs/`). Release 1.1 keeps the block's own static drop within 1.0% per rail, half of
-the specification's 2%, so that the core grid has the other half.
+in **SIGNOFF PASS** (29 checks passed, five not applicable, the recorded figures matched), with each
+of the own checks on the final layout passing (record "Release 1.1" in `runs/`). Release 1.1 keeps
+the block's own static drop within 1.0% per rail, half of the specification's 2%, so that the core
+grid has the other half.
 
 ## Targets and results
 
@@ -44,7 +45,7 @@ layout of both is the same. Figures that rest on the SRAM macros' typical-only v
 | DRC and LVS | 0 violations on the 61 of 304 windows that the sign-off's deck runs (80,551 markers of 14 rules that stock blocks break too are not judged); LVS passed; router 0 violations; global route 0 tracks over capacity | release run, sign-off drc, lvs, routing; flow |
 | equivalence | final netlist equal to the synthesized one; RTL equal to it, 119 of 13,439 registers' next states on random cycles | release run, sign-off equiv and rtl |
 | coverage and mutants | lines 100% (1,054), branches 100% (409); mutants 30 of 30 and 20 of 20 | release run, sign-off coverage and mutants |
-| CI | `make ci` passed 14 of 14 steps in 25 min from a clean clone with an empty HOME, beside the sign-off run with `--record` | commit 3cee22a |
+| CI | `make ci` passed 14 of 14 steps in 23 min from a clean clone with an empty HOME (25 min at 3cee22a, beside the sign-off run with `--record`) | commit c8cef57 |
 
 ## Status
 
