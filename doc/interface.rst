@@ -528,6 +528,12 @@ acknowledge cycle or later. The requester may present the next request in the cy
      - 0
      - ``[0]`` STRAY_BEAT, ``[1]`` HEADER_MISMATCH, ``[2]`` RESERVED_CLASS, ``[3]`` PAYLOAD_LENGTH,
        ``[4]`` BAD_COMMAND
+   * - 0x018
+     - ``ERROR_INFO``
+     - RO, write clears
+     - 0
+     - ``[31]`` VALID, ``[17]`` NO_COMMAND, ``[16]`` RESTORE, ``[13:8]`` WARP, ``[4:0]`` FLAGS in the bit
+       order of ``ERROR`` (from release 1.2, see First error)
    * - 0x020
      - ``SAVES``
      - RO, write clears
@@ -562,6 +568,37 @@ acknowledge cycle or later. The requester may present the next request in the cy
 Counters are 32 bits and wrap. A counter that is written and counts in the same cycle is cleared. An
 ``ERROR`` bit that is set by hardware in the cycle it is written with 1 stays set.
 
+First error
+~~~~~~~~~~~
+
+From release 1.2, ``ERROR_INFO`` records the first error after it was last cleared and the command that
+the error belongs to, so that software can tell which warp's image to discard or save again.
+
+- ``VALID`` is set in the cycle in which hardware raises any ``ERROR`` flag while ``VALID`` is clear.
+  The capture is made on the raising event, whether or not that bit of ``ERROR`` is already set, so a
+  second RESERVED_CLASS after ``ERROR_INFO`` was cleared, with ``ERROR`` left set, is captured. While
+  ``VALID`` is set, the other fields hold whatever else is flagged.
+- ``FLAGS`` holds the flags that hardware raised in the capture cycle for the captured command, and
+  ``WARP`` and ``RESTORE`` give that command's warp and direction.
+- Each flag belongs to the command whose work raised it, which is not always the one that owns the
+  restore stream at that moment. HEADER_MISMATCH belongs to the restore whose header was checked.
+  RESERVED_CLASS and PAYLOAD_LENGTH belong to the restore whose registers the expansion is writing
+  back, which owns the staging ring and may already have handed the restore stream to the next
+  restore. BAD_COMMAND belongs to the command that was taken with the bad count, a save or a restore.
+- STRAY_BEAT belongs to no command. When it is the only flag raised in the capture cycle,
+  ``NO_COMMAND`` is set and ``WARP`` and ``RESTORE`` are 0. When a command's flag is raised in the same
+  cycle, that command is captured and ``FLAGS`` leaves STRAY_BEAT out.
+- When flags of both commands in the engine are raised in one cycle, the older command (in command
+  order) is captured and ``FLAGS`` holds only its flags. The younger command's flags are set in
+  ``ERROR`` as usual. This happens when a command with a bad count is taken while a restore flags, and
+  when a younger restore's HEADER_MISMATCH falls in the cycle of an older restore's RESERVED_CLASS or
+  PAYLOAD_LENGTH.
+- A write of any value clears ``ERROR_INFO`` and takes effect as a write to ``ERROR`` does. When
+  hardware raises a flag in the cycle in which the write takes effect, that cycle's flags are captured
+  instead, as ``ERROR`` keeps a flag that hardware sets in the cycle in which it is written. Writes to
+  ``ERROR`` leave ``ERROR_INFO`` as it is, and writes to ``ERROR_INFO`` leave ``ERROR`` as it is.
+- A read returns ``ERROR_INFO`` with the same timing as a read of ``ERROR``, and reset clears both.
+
 Reset
 -----
 
@@ -574,7 +611,7 @@ reset from the cycle that starts at the second rising edge with ``rst_n`` low th
 of reset from cycle E2 on.
 
 - Every command in the engine is dropped without ``cmd_done``. All pointers, counts, the credit count,
-  ``CTRL``, ``SAVE_BASE``, ``ERROR`` and the counters return to zero. SRAM contents are kept but are
+  ``CTRL``, ``SAVE_BASE``, ``ERROR``, ``ERROR_INFO`` and the counters return to zero. SRAM contents are kept but are
   not used again.
 - In every cycle from the one that starts at the third rising edge with ``rst_n`` low through cycle
   E2, ``rr_ready``, ``rs_ready``, ``cmd_ready``, ``csr_ack``, ``sv_valid``, ``wb_valid`` and
