@@ -1,0 +1,4 @@
+
+# ECO
+# $(call synthesize_delta,OUT_DIR,FILES): the ECO's logic alone, as OUT_DIR/delta.v
+synthesize_delta = $(SYNTHESIS_TOOL) tools/synth_delta.tcl $(1) $(2)
