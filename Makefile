@@ -475,3 +475,7 @@ pin-order-check: $(BUILD)/floorplan/done
 
 include scripts/figures.mk
 include scripts/integration.mk
+
+# RELEASE 1.2 ECO
+include eco/delta.mk
+-include eco/layout.mk
