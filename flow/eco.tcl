@@ -6,8 +6,9 @@ source flow/scenes.tcl
 
 # TIMING ON THE ROUTED WIRES
 extract_parasitics -ext_model_file $rc_rules -for_timing
-# Flat timing at the core level reads hold inside a block 4 to 6 ps worse than the block alone, so the routed
-# database is repaired again where a hold path keeps less than this.
+# The routed database is repaired again where a hold path keeps less than this margin, which the block keeps
+# for integration. Flat timing at the core level can read hold inside a block a few ps worse than the block's
+# own run (4 to 6 ps on another ASAP7 design); no core-level run of this block has measured it.
 set routed_hold_floor 6.0
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max -0.001 -group_path_count 1]]
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max [expr {$routed_hold_floor - 0.001}] \

@@ -218,9 +218,10 @@ Result
 
 Sign-off on the flow of 575dabf (``--only ir``): 0.57% on both rails (4.02 mV on VDD, 4.01 mV on VSS), at 87.8 mW.
 Its timing (``--only slack,electrical``) passed with setup +55.6 ps at SS and hold +4.7 ps at FF,
-against +85.5 and +9.3 at 1.0. The FF hold path was a descriptor memory's write data. Flat timing at
-the core level reads hold inside a block 4 to 6 ps worse, so the ECO stage now also repairs a routed
-database whose hold is under 6 ps (e82e286): it added 1,247 buffers, most on scan-in paths of the
+against +85.5 and +9.3 at 1.0. The FF hold path was a descriptor memory's write data. The ECO stage now also repairs a routed
+database whose hold is under 6 ps (e82e286), a margin that the block keeps for integration, since flat
+timing at the core level can read hold inside a block a few ps worse than the block's own run (4 to 6
+ps on another ASAP7 design; no core-level run of this block has measured it): it added 1,247 buffers, most on scan-in paths of the
 shift mode at FF, and the flow's final FF hold went to +12.4 ps.
 
 The full ``make signoff RECORD=1`` on the build of 3cee22a (the layout of e82e286; later commits

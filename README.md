@@ -65,8 +65,10 @@ Closed:
   memories' own M5 every 1.35 um and M7 every 4.0 um up to M8, with the M9 straps unchanged. The
   static drop went from 1.97% to 0.57%; the drop split, trials and maps are in the record "Supply grid
   for a static drop of 1%", and `make ir-map` draws the maps of a build.
-- The ECO stage also repairs a routed layout whose hold is under 6 ps, the margin that flat timing at
-  the core level takes from a block.
+- The ECO stage also repairs a routed layout whose hold is under 6 ps. This is a margin that the block
+  keeps for integration, since flat timing at the core level can read hold inside a block a few ps
+  worse than the block's own run (4 to 6 ps on another ASAP7 design). No core-level run of this block
+  has measured it.
 - Timing models of the `shift` mode at SS and FF, which give `scan_en` its arcs (integration notes).
 - The cell growth of the review's fixes, traced module by module: 602 cells, all but about 234 of
   them in the formatter's table-word sum and refill fix; the rest is synthesis mapping unchanged logic
