@@ -2,6 +2,10 @@ include tools/tools.mk
 
 DESIGN := cse
 BUILD ?= build/$(DESIGN)
+# The ECO's build starts from the routed database of the base build and has no flow stages of its own.
+ECO_START := build/$(DESIGN)
+ECO_BUILD := build/$(DESIGN)_eco
+BASE_FLOW := $(if $(filter $(ECO_BUILD),$(BUILD)),,yes)
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(foreach file,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(RTL_LIST)),$(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -44,7 +48,7 @@ VT_SHARE = scripts/vt_share.py $(1)/cse.v $(call SETTING,slvt_max_pct) $(call SE
     || { cat $(1)/vt_share.txt; exit 1; }
 
 .PHONY: all synth $(LAYOUT_STAGES) checks check-placement test-check-placement test-vt-share test-port-clocks \
-    gds views signoff signoff-timing ci-flow equivalence clean-flow FORCE
+    gds views signoff signoff-base signoff-timing ci-flow equivalence clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -54,6 +58,7 @@ all: gds
 $(BUILD)/%/inputs.sha: FORCE
 	@STAMP_TEXT='$(STAMP_TEXT)' $(STAMP) $@ $(INPUTS_$*)
 
+ifeq ($(BASE_FLOW),yes)
 # SYNTHESIS
 INPUTS_synth = tools/tools.mk tools/synth.tcl flow/settings.tcl $(SDC_FILES) $(RTL_LIST) $(RTL_FILES)
 
@@ -80,6 +85,7 @@ $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
 	touch $$@
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+endif
 
 # CHECKS
 # Constraints that name nothing, unconstrained endpoints, the supply grid and legality, in each mode,
@@ -120,6 +126,7 @@ test-port-clocks: $(BUILD)/cts/done
 # GDS
 # The platform's cell layouts under the routed DEF; the memories have no layout of their own.
 gds: $(BUILD)/final/cse.gds
+ifeq ($(BASE_FLOW),yes)
 $(BUILD)/final/cse.gds: $(BUILD)/final/done scripts/def2gds.py
 	klayout -zz -r scripts/def2gds.py -rd def_file=$(BUILD)/final/cse.def -rd out=$@ \
 	    -rd tech=$(call SETTING,klayout_tech) -rd allow_empty='$(call SETTING,gds_allow_empty)' \
@@ -128,6 +135,7 @@ $(BUILD)/final/cse.gds: $(BUILD)/final/done scripts/def2gds.py
 	tail -1 $(BUILD)/final/gds.log
 	PICTURE_DEF=$(BUILD)/final/cse.def PICTURE_PNG=$(BUILD)/final/cse_small.png PICTURE_RESOLUTION=0.4 \
 	    $(PICTURE) > $(BUILD)/final/picture_small.log 2>&1 || { tail -5 $(BUILD)/final/picture_small.log; exit 1; }
+endif
 
 # VIEWS
 # One session for each model's Liberty, from constraints without the driving cells, which would
@@ -239,30 +247,39 @@ test-view-read-back: $(BUILD)/views/done
 
 # SIGNOFF
 # The configuration names the default build folder; another one gets a copy with its own paths.
-SIGNOFF_CONFIG = $(if $(filter build/cse,$(BUILD)),signoff/cse.toml,$(BUILD)/signoff.toml)
+SIGNOFF_CONFIG = $(if $(filter build/cse,$(BUILD)),signoff/cse.toml,$(if $(BASE_FLOW),$(BUILD)/signoff.toml,signoff/cse_eco.toml))
 SIGNOFF_ONLY ?= slack,electrical
 $(BUILD)/signoff.toml: signoff/cse.toml
 	sed -e 's|"build/cse/|"$(BUILD)/|' -e '/^include/a name = "cse"' signoff/cse.toml > $@
 
-# The flow to GDS, the views, every sign-off check and our own checks on the final layout, each reported
-# in the summary before the target fails. Only SIGNOFF PASS passes: SIGNOFF OPEN is reported as OPEN and
-# fails the target too, since the block is then not signed off.
-SIGNOFF_STEPS = gds signoff-views signoff-run $(FINAL_CHECKS)
+# The delivered block is release 1.2: the 1.1 flow to GDS, the ECO on its routed database, the views of the
+# ECO'd layout, every sign-off check of cse_eco and our own checks on the ECO'd layout, each reported in the
+# summary before the target fails. Only SIGNOFF PASS passes: SIGNOFF OPEN is reported as OPEN and fails the
+# target too, since the block is then not signed off. signoff-base runs the same on the 1.1 layout alone.
+CHECK_STEPS = signoff-views signoff-run $(FINAL_CHECKS)
+SIGNOFF_STEPS = gds eco-src eco-delta eco-synth eco-delta-proof eco-layout eco-gds eco-picture $(addprefix eco.,$(CHECK_STEPS))
 signoff:
-	@MAKE='$(MAKE)' scripts/run_steps.sh $(BUILD)/signoff_summary.txt $(BUILD)/signoff_logs $(SIGNOFF_STEPS)
+	@MAKE='$(MAKE)' scripts/run_steps.sh $(ECO_BUILD)/signoff_summary.txt $(ECO_BUILD)/signoff_logs $(SIGNOFF_STEPS)
+
+signoff-base:
+	@MAKE='$(MAKE)' scripts/run_steps.sh $(BUILD)/signoff_summary.txt $(BUILD)/signoff_logs gds $(CHECK_STEPS)
+
+# A step on the ECO's build, with the patched RTL for the four-state run
+eco.%:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) X_SIM_RTL_LIST=$(ECO_SRC)/files.f $*
 
 # A failed flow has left no final stage, so the views do not try to build it once more.
 signoff-views:
 	@test -f $(BUILD)/final/done || { echo "no final stage in $(BUILD)"; exit 1; }
 	$(MAKE) --no-print-directory views
 
-signoff-run: $(if $(filter build/cse,$(BUILD)),,$(BUILD)/signoff.toml)
+signoff-run: $(if $(filter build/cse,$(BUILD)),,$(if $(BASE_FLOW),$(BUILD)/signoff.toml))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(if $(RECORD),--record) \
 	    > $(BUILD)/signoff.log 2>&1; echo "signoff exit $$?"
 	tail -40 $(BUILD)/signoff.log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log
 
-signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(BUILD)/signoff.toml)
+signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(if $(BASE_FLOW),$(BUILD)/signoff.toml))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff_timing
 
 # DROP MAP
@@ -439,7 +456,7 @@ x-sim-selftest:
 
 # CONTINUOUS INTEGRATION
 # The test command. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := ci-signoff ci-flow ci-early equivalence test-check-placement test-vt-share granule-check \
+CI_STEPS := ci-signoff ci-flow ci-early equivalence eco-delta-proof test-check-placement test-vt-share granule-check \
     scan-sim-ci x-sim scan-sim-selftest x-sim-selftest pin-order-check test-route-overflow test-figures
 
 .PHONY: ci ci-signoff ci-early granule-check scan-sim-ci pin-order pin-order-check test-route-overflow final-figures \
@@ -448,8 +465,9 @@ CI_STEPS := ci-signoff ci-flow ci-early equivalence test-check-placement test-vt
 ci:
 	scripts/run_checks.sh $(CI_STEPS)
 
-ci-signoff:
-	signoff run signoff/cse.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+# The function checks are those of the delivered design, release 1.2; the 1.1 bench is frozen.
+ci-signoff: eco-src
+	signoff run signoff/cse_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-early: ci-flow
 	signoff run signoff/cse.toml -j $(THREADS) --early $(BUILD)/ci/cse.def --out build/signoff/early
@@ -478,4 +496,4 @@ include scripts/integration.mk
 
 # RELEASE 1.2 ECO
 include eco/delta.mk
--include eco/layout.mk
+include eco/layout.mk
