@@ -251,3 +251,125 @@ command's registers once its table is in, about 3.1 cycles a register for back-t
 packed images), the single effect of a held write to a write-one-to-clear field, the edge from which
 credits count, the table and payload beats at each granule, and the ring's fill rule for ``rr_ready``
 as the design counts it.
+
+Review of the release 1.2 change
+--------------------------------
+
+The first-error register ``ERROR_INFO`` and the plan of its ECO (record "ERROR_INFO as a functional ECO
+on the 1.1 database") were read once before the change was filed, which gave E1 to E7, and once more
+after the plan was written, by a reader with no part in the change who had the specification, the
+plan, the RTL patch and the delta, which gave E8 to E15. That reader also ran an own random testbench
+(32 runs of 500,000 cycles, with each flag charged to its command from the order of the work alone)
+and found no mismatch; that bench is not part of the repository. The bench cases below are in the
+``errors`` run (``test=errors +seed=8``) of the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A restore's RESERVED_CLASS or PAYLOAD_LENGTH arrives after it has handed the restore stream to
+       the next restore (warp 3, 256 registers, a header of 0 words, a reserved descriptor at register
+       200, warp 9 behind it), so the stream's owner would name warp 9.
+     - serious
+     - Each flag is charged to the command whose work raised it: the staging ring's owner for
+       RESERVED_CLASS and PAYLOAD_LENGTH, the restore stream's for HEADER_MISMATCH.
+     - ``errors``: that sequence reads 0x80010304 (warp 3), with a check that warp 9 took its header
+       before warp 3 wrote back register 200; the mirror, warp 9's HEADER_MISMATCH while warp 3 owns
+       the ring, reads 0x80010902.
+   * - E2
+     - Two restores flag in one cycle (the younger one's HEADER_MISMATCH against the older one's
+       RESERVED_CLASS or PAYLOAD_LENGTH), and BAD_COMMAND can meet a restore's flag.
+     - serious
+     - The older command is captured, with only its flags.
+     - ``errors``: older RESERVED_CLASS and younger HEADER_MISMATCH read 0x80010304, older
+       PAYLOAD_LENGTH and younger HEADER_MISMATCH 0x80012C08, older RESERVED_CLASS and a younger bad
+       save 0x80011D04, STRAY_BEAT with HEADER_MISMATCH 0x80010E02, each from both queue entries. Each
+       case fails unless both flags are shown to reach ``ERROR`` at one edge.
+   * - E3
+     - A clock gate after a leaf puts the new flops about 57 ps late at SS, outside the tree's spread.
+     - serious
+     - The new flops hang on the leaf of ``u_regs.port_request`` and load through enables.
+     - ECO stage's clock report: new sinks 229.6 to 232.7 ps at SS (tree 222.3 to 269.8) and 142.4 to
+       145.3 ps at FF (tree 135.1 to 162.8); sign-off clocks of the release run.
+   * - E4
+     - ``equiv`` against a full resynthesis can fail on unchanged cones that it cannot decide.
+     - serious
+     - The delta is proved first and ``files.synth`` is the 1.1 synthesis with the delta applied.
+     - ``make eco-delta-proof``: EQUIVALENT; ``signoff run --only equiv,rtl`` on that netlist before
+       layout: both passed, 119 of 43,432 points on random cycles as at 1.1; final equiv and rtl of
+       the release run.
+   * - E5
+     - CI time: repeating the frozen 1.1 function checks beside the new ones.
+     - minor
+     - CI runs the bench, coverage and mutants of ``cse_eco`` and the delta's proof.
+     - ``make ci``.
+   * - E6
+     - The sign-off's draw puts one mutant or none into the new logic.
+     - minor
+     - More draws with other seeds.
+     - Record "ERROR_INFO as a functional ECO on the 1.1 database", mutant draws.
+   * - E7
+     - A capture on a change of ``ERROR`` misses a flag that is already set there.
+     - minor
+     - Capture on the raising event.
+     - ``errors``: RESERVED_CLASS of warp 0x21, ``ERROR_INFO`` cleared and ``ERROR`` left at 0x04,
+       then RESERVED_CLASS of warp 0x1E reads 0x80011E04.
+   * - E8
+     - The model and testbench patches were missing from the commit that added the ECO's make rules,
+       so a clean checkout could not build the patched sources.
+     - serious
+     - Both patches committed.
+     - ``make signoff`` from a clean clone of the release commit.
+   * - E9
+     - Which command is captured depends on the flags' latencies (a bad save taken two cycles later
+       than a restore's last write-back is captured in place of the restore), and the specification
+       gave none.
+     - serious for verification
+     - The specification now defines the capture cycle as the edge at which ``ERROR`` takes the flag.
+       The latencies stay the design's; the bench finds each coincidence by search.
+     - ``errors``: each one-cycle case searches its offset until both flags survive a held write at
+       one offset and neither at the next, and fails when it cannot.
+   * - E10
+     - The cycle in which a flag is raised, and so the effect of a clearing write near a flag, was not
+       defined.
+     - minor
+     - Defined with E9.
+     - ``errors``: a clearing write in the HEADER_MISMATCH's cycle reads 0x80012A02, one cycle earlier
+       the same, one cycle later 0.
+   * - E11
+     - "The other fields hold whatever else is flagged" could be read as accumulating later flags.
+     - minor
+     - Reworded: every field keeps its value.
+     - ``errors``: a capture held through BAD_COMMAND, RESERVED_CLASS, STRAY_BEAT and PAYLOAD_LENGTH
+       reads 0x80012702 with ``ERROR`` at 0x1F.
+   * - E12
+     - A STRAY_BEAT capture hides the warp of a later command's error.
+     - minor
+     - None. The change asks for the first error whatever follows, and ``ERROR`` still shows the later
+       flags.
+     - ``errors``: STRAY_BEAT alone reads 0x80020001, and holds through later flags.
+   * - E13
+     - Software cannot tell a 1.1 block from a 1.2 block, since ``ID`` is unchanged and 0x018 reads 0
+       on 1.1.
+     - minor
+     - None in the block, since the change keeps every other register as it was. The integration notes
+       name the release.
+     - None.
+   * - E14
+     - All 14 new flops join one chain, which grows to 843 or 844 flops against 829 or 830.
+     - minor
+     - Accepted. The integration notes give every chain's length.
+     - Scan shift through all 16 chains of the ECO'd netlist (``make final-checks``).
+   * - E15
+     - The clock leaf goes from 28 to 42 sinks: its latency rises by about 8 ps at SS, the slew at its
+       clock pins doubles, and hold at FF on its registers falls by 5 to 8 ps.
+     - minor
+     - Accepted, since the leaf stays inside the tree's spread and the worst FF hold (``csr_ack`` to
+       ``ack_delayed``, scan in) keeps +10.6 ps in the flow, above the 6 ps margin.
+     - ECO stage's timing and clock report; sign-off slack, clocks and electrical of the release run.

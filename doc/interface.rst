@@ -574,10 +574,13 @@ First error
 From release 1.2, ``ERROR_INFO`` records the first error after it was last cleared and the command that
 the error belongs to, so that software can tell which warp's image to discard or save again.
 
-- ``VALID`` is set in the cycle in which hardware raises any ``ERROR`` flag while ``VALID`` is clear.
-  The capture is made on the raising event, whether or not that bit of ``ERROR`` is already set, so a
-  second RESERVED_CLASS after ``ERROR_INFO`` was cleared, with ``ERROR`` left set, is captured. While
-  ``VALID`` is set, the other fields hold whatever else is flagged.
+- A flag is raised in the cycle at whose end ``ERROR`` takes it, so ``ERROR_INFO`` captures at the
+  same edge as ``ERROR`` sets its bit. Flags are of one capture cycle only when they reach ``ERROR`` at
+  the same edge.
+- ``VALID`` is set when hardware raises any ``ERROR`` flag while ``VALID`` is clear. The capture is
+  made on the raising event, whether or not that bit of ``ERROR`` is already set, so a second
+  RESERVED_CLASS after ``ERROR_INFO`` was cleared, with ``ERROR`` left set, is captured. While
+  ``VALID`` is set, every field keeps its value, whatever else is flagged.
 - ``FLAGS`` holds the flags that hardware raised in the capture cycle for the captured command, and
   ``WARP`` and ``RESTORE`` give that command's warp and direction.
 - Each flag belongs to the command whose work raised it, which is not always the one that owns the
@@ -590,9 +593,9 @@ the error belongs to, so that software can tell which warp's image to discard or
   cycle, that command is captured and ``FLAGS`` leaves STRAY_BEAT out.
 - When flags of both commands in the engine are raised in one cycle, the older command (in command
   order) is captured and ``FLAGS`` holds only its flags. The younger command's flags are set in
-  ``ERROR`` as usual. This happens when a command with a bad count is taken while a restore flags, and
-  when a younger restore's HEADER_MISMATCH falls in the cycle of an older restore's RESERVED_CLASS or
-  PAYLOAD_LENGTH.
+  ``ERROR`` as usual. This happens when a command's BAD_COMMAND reaches ``ERROR`` at the edge of a
+  restore's flag, and when a younger restore's HEADER_MISMATCH reaches it at the edge of an older
+  restore's RESERVED_CLASS or PAYLOAD_LENGTH.
 - A write of any value clears ``ERROR_INFO`` and takes effect as a write to ``ERROR`` does. When
   hardware raises a flag in the cycle in which the write takes effect, that cycle's flags are captured
   instead, as ``ERROR`` keeps a flag that hardware sets in the cycle in which it is written. Writes to
