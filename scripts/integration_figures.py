@@ -502,7 +502,10 @@ def figures(arguments):
     for key in ('verdict', 'inputs', 'checks'):
         if key not in report:
             raise FigureError(f'{report_path}: no {key}')
+    # An ECO's run also reads its start layout's DEF, so the build's own path is taken first.
     def_inputs = [path for path in report['inputs'] if path.endswith('/final/cse.def')]
+    own_def = [path for path in def_inputs if Path(path) == build / 'final' / 'cse.def']
+    def_inputs = own_def or def_inputs
     if len(def_inputs) != 1:
         raise FigureError(f'{report_path}: no final DEF among the inputs')
     final_def = source('def', build / 'final' / 'cse.def')
