@@ -5,10 +5,16 @@ These notes are for the shader-core owner who places one ``cse`` block beside ea
 file. The behaviour at the ports is in the Interface specification, and the floorplan in the
 Implementation plan.
 
+The block is delivered as release 1.2, an ECO on the routed layout of release 1.1 that adds the
+read-only register ``ERROR_INFO`` at 0x018 (Interface specification, sections Register port and First
+error). Its outline, pins, pin order and LEF abstract are those of 1.1, so a core placed with the 1.1
+abstract takes it unchanged. ``ID`` reads the same on both releases, and 0x018 reads 0 on 1.1.
+
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/cse/views``:
+``make signoff`` writes the hand-off views of release 1.2 into ``build/cse_eco/views``, and
+``make views`` those of the 1.1 layout into ``build/cse/views``:
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +166,7 @@ Setup is read from the SS model with M at SS.
 
 .. figures: ports begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +193,8 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - 537.3
      - 375.0
      - 943 - 28 - 375 = 540.0
-     - 303.6
-     - 236.4
+     - 303.5
+     - 236.5
    * - east
      - input
      - ``rs_data[348]``
@@ -208,21 +214,21 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
    * - south
      - input
      - ``scan_in[4]``
-     - 57.8
+     - 58.3
      - 510.0
      - 943 - 28 - 510 = 405.0
-     - 291.5
-     - 113.5
+     - 292.1
+     - 112.9
    * - south
      - output
-     - ``cmd_ready``
-     - 462.6
+     - ``scan_out[9]``
+     - 480.2
      - 510.0
      - 943 - 28 - 510 = 405.0
-     - 228.9
-     - 176.1
+     - 246.4
+     - 158.6
 
-Model: ``cse_SS.lib``. Mean clock arrival at SS: 233.7 ps.
+Model: ``cse_SS.lib``. Mean clock arrival at SS: 233.8 ps.
 
 .. figures: ports end
 
@@ -232,7 +238,7 @@ least the hold uncertainty less the external minimum delay.
 
 .. figures: hold begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +257,8 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - 105.9
      - 0.0
      - at most 0 - 8 = -8.0
-     - -37.5
-     - 29.5
+     - -37.6
+     - 29.6
    * - west
      - output
      - ``wb_data[200]``
@@ -267,8 +273,8 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - 102.2
      - 0.0
      - at most 0 - 8 = -8.0
-     - -41.2
-     - 33.2
+     - -41.3
+     - 33.3
    * - east
      - output
      - ``sv_addr[0]``
@@ -279,12 +285,12 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - 61.6
    * - south
      - input
-     - ``cmd_warp[3]``
-     - 99.6
+     - ``scan_in[4]``
+     - 99.5
      - 0.0
      - at most 0 - 8 = -8.0
-     - -43.9
-     - 35.9
+     - -44.0
+     - 36.0
    * - south
      - output
      - ``scan_out[14]``
@@ -313,7 +319,7 @@ the latest less the earliest arrival, each taken midway between its early and la
 
 .. figures: clock begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -329,34 +335,34 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - spread (ps)
      - model min period (ps)
    * - SS
-     - 209.3
+     - 209.8
      - 296.5
      - 233.7
-     - 233.7
+     - 233.8
      - 2773
      - 222.9
      - 250.0
-     - 27.0
+     - 27.1
      - 896.3
    * - TT
-     - 157.4
+     - 157.7
      - 218.6
-     - 175.6
+     - 175.7
      - 175.7
      - 2773
-     - 167.2
+     - 167.5
      - 188.1
-     - 20.9
+     - 20.6
      - 639.1
    * - FF
-     - 128.3
+     - 128.5
      - 175.6
-     - 143.4
+     - 143.5
      - 143.5
      - 2773
-     - 136.0
+     - 136.2
      - 154.1
-     - 18.2
+     - 17.9
      - 502.1
 
 By edge, earliest to latest arrival at the port registers (count):
@@ -369,17 +375,17 @@ By edge, earliest to latest arrival at the port registers (count):
      - east
      - south
    * - SS
-     - 223.8 to 247.7 (1054)
+     - 224.6 to 247.8 (1054)
      - 225.3 to 250.0 (1583)
      - 222.9 to 240.6 (136)
    * - TT
-     - 168.5 to 186.0 (1054)
+     - 169.0 to 186.0 (1054)
      - 169.3 to 188.1 (1583)
-     - 167.2 to 181.0 (136)
+     - 167.5 to 181.0 (136)
    * - FF
      - 136.8 to 151.7 (1054)
      - 137.2 to 154.1 (1583)
-     - 136.0 to 148.9 (136)
+     - 136.2 to 148.9 (136)
 
 .. figures: clock end
 
@@ -400,7 +406,7 @@ changed, so the core's landing points stand.
 
 .. figures: supply begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +485,7 @@ abstract:
 
 .. figures: pins begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +544,7 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
 
 .. figures: keepout begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
 
 - Die 157.248 x 186.57 um; OVERLAP outline (0 0 157.248 166.57), (0 166.57 137.248 186.57).
 - Keep-out 20 x 20 um at the northeast corner.
@@ -555,9 +561,9 @@ chain with an odd count of inversions delivers its pattern inverted.
 
 .. figures: scan begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
 
-16 chains hold 13278 flops, 829 to 830 a chain. The parity of the inversions along each chain:
+16 chains hold 13292 flops, 829 to 844 a chain. The parity of the inversions along each chain:
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +602,7 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - 830
      - even
    * - 10
-     - 830
+     - 844
      - even
    * - 11
      - 830
@@ -624,7 +630,7 @@ carry them:
 
 .. figures: views begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
 
 - cse_SS.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_SS.lib note: Early times stand in the groups with an sdf_cond.
@@ -632,8 +638,8 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
 - cse_TT.lib note: Early times stand in the groups with an sdf_cond.
 - cse_FF.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_FF.lib note: Early times stand in the groups with an sdf_cond.
-- README.txt: mean clock arrival of func SS 233.7 ps (reference -0.0 ps), TT 175.7 ps (reference -0.2 ps), FF 143.5 ps (reference -0.0 ps)
-- reference pin of the budgets: ``u_pack_xbar.crossbar_data[420]$_DFF_P_/CLK``
+- README.txt: mean clock arrival of func SS 233.8 ps (reference -0.0 ps), TT 175.7 ps (reference -0.4 ps), FF 143.5 ps (reference -0.6 ps)
+- reference pin of the budgets: ``u_pack_xbar.crossbar_data[288]$_DFF_P_/CLK``
 - case analysis: ``scan_en`` = 0
 
 .. figures: views end
