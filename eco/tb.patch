@@ -1,6 +1,6 @@
 diff -ruN base/tb/cse_bench_pkg.sv patched/tb/cse_bench_pkg.sv
 --- base/tb/cse_bench_pkg.sv	2026-12-23 23:40:42.317642000 +0000
-+++ patched/tb/cse_bench_pkg.sv	2026-12-24 00:32:20.973426851 +0000
++++ patched/tb/cse_bench_pkg.sv	2026-12-24 01:32:32.945220225 +0000
 @@ -9,6 +9,7 @@
    localparam int CSR_BASE_HI    = 12'h00C;
    localparam int CSR_STATUS     = 12'h010;
@@ -43,7 +43,15 @@ diff -ruN base/tb/cse_bench_pkg.sv patched/tb/cse_bench_pkg.sv
        rx_owed = rx_depth;
        rx_buffer = 0;
        credits_granted = 0;
-@@ -1122,6 +1129,7 @@
+@@ -1053,6 +1060,7 @@
+         sample_restore_stream(e);
+         sample_write_back(e);
+         sample_save_stream(e);
++        apply_write_early();
+         sample_command(e);
+         sample_csr(e);
+         if (cmd_done === 1'b1) begin
+@@ -1122,6 +1130,7 @@
          last_stray_edge = e;
          exp_strays++;
          err_expect |= ERR_STRAY;
@@ -51,7 +59,7 @@ diff -ruN base/tb/cse_bench_pkg.sv patched/tb/cse_bench_pkg.sv
        end else if (c.rf_half[k] == 1) begin
          c.reg_hs.push_back(e);
          c.words_taken += c.image.codes[c.rf_reg[k]].word_count();
-@@ -1296,6 +1304,108 @@
+@@ -1296,6 +1305,108 @@
        cmd_gap_until = e + (cmd_gap_max > 0 ? $urandom_range(cmd_gap_max, 0) : 0);
      endfunction
  
@@ -160,7 +168,7 @@ diff -ruN base/tb/cse_bench_pkg.sv patched/tb/cse_bench_pkg.sv
      function void apply_csr_write(csr_op op);
        case (op.addr & 12'hFFC)
          CSR_CTRL: begin
-@@ -1305,6 +1415,7 @@
+@@ -1305,6 +1416,7 @@
          CSR_BASE_LO: base_shadow[31:6] = op.wdata[31:6];
          CSR_BASE_HI: base_shadow[39:32] = op.wdata[7:0];
          CSR_ERROR: err_expect &= ~op.wdata[4:0];
@@ -168,7 +176,25 @@ diff -ruN base/tb/cse_bench_pkg.sv patched/tb/cse_bench_pkg.sv
          CSR_SAVES: begin
            exp_saves = 0;
            bad_saves_done = 0;
-@@ -1334,6 +1445,7 @@
+@@ -1321,6 +1433,17 @@
+       endcase
+     endfunction
+ 
++    // CTRL and SAVE_BASE hold a write's value in its acknowledge cycle, so a command taken in that cycle
++    // samples the new value. Apply such a write before the command is sampled.
++    function void apply_write_early();
++      if (csr_ack !== 1'b1 || csr_cur == null) return;
++      if (!csr_cur.write) return;
++      case (csr_cur.addr & 12'hFFC)
++        CSR_CTRL, CSR_BASE_LO, CSR_BASE_HI: apply_csr_write(csr_cur);
++        default: ;
++      endcase
++    endfunction
++
+     function void sample_csr(longint e);
+       if (csr_ack === 1'b1) begin
+         last_progress = e;
+@@ -1334,6 +1457,7 @@
            if (csr_cur.status_check) status_pending = csr_cur;
            csr_cur.done = 1;
            if (csr_cur.write) apply_csr_write(csr_cur);
@@ -176,7 +202,7 @@ diff -ruN base/tb/cse_bench_pkg.sv patched/tb/cse_bench_pkg.sv
            csr_cur = null;
          end
        end else if (csr_cur != null && e > csr_cur.start_edge + 6) begin
-@@ -1534,7 +1646,7 @@
+@@ -1534,7 +1658,7 @@
          c = src_q.size() > 0 ? src_q[0] : null;
          if (c != null && !c.source_started && (c.taken_edge >= 0 || c.early) && !older_save_of_warp(c))
            start_source(c);
@@ -185,7 +211,7 @@ diff -ruN base/tb/cse_bench_pkg.sv patched/tb/cse_bench_pkg.sv
            rs_valid = 1'b1;
            rs_data = c.rs_beats[c.rs_pos];
          end else rs_valid = 1'b0;
-@@ -1579,7 +1691,7 @@
+@@ -1579,7 +1703,7 @@
            op.status_check = 1;
            csr_q.push_back(op);
          end
@@ -194,7 +220,7 @@ diff -ruN base/tb/cse_bench_pkg.sv patched/tb/cse_bench_pkg.sv
            csr_cur = csr_q.pop_front();
            csr_cur.start_edge = e + 1;
          end
-@@ -1717,6 +1829,7 @@
+@@ -1717,6 +1841,7 @@
        csr_expect(CSR_WORDS, 32'(exp_words_saved), {where, ": WORDS_SAVED"});
        csr_expect(CSR_STRAYS, 32'(exp_strays), {where, ": STRAY_BEATS"});
        csr_expect(CSR_ERROR, {27'h0, err_expect}, {where, ": ERROR"});
@@ -202,7 +228,7 @@ diff -ruN base/tb/cse_bench_pkg.sv patched/tb/cse_bench_pkg.sv
      endtask
  
      task check_idle_status(string where);
-@@ -2109,7 +2222,7 @@
+@@ -2109,7 +2234,7 @@
  
      // REGISTER PORT
      task test_csr();
@@ -211,7 +237,104 @@ diff -ruN base/tb/cse_bench_pkg.sv patched/tb/cse_bench_pkg.sv
        int              counters[6] = '{CSR_SAVES, CSR_RESTORES, CSR_REGS_SAVED, CSR_REGS_REST, CSR_WORDS, CSR_STRAYS};
        longint unsigned base1, base2;
        logic [31:0]     v;
-@@ -2798,6 +2911,511 @@
+@@ -2220,6 +2345,7 @@
+       csr_wr(CSR_ERROR, 32'hFFFF_FFFF);
+       csr_expect(CSR_ERROR, 0, "ERROR after clearing all");
+       held_clear_rounds();
++      sample_rounds();
+ 
+       // counters clear on write
+       check_counters("counters");
+@@ -2228,6 +2354,14 @@
+         check_counters($sformatf("after clearing 0x%03h", counters[i]));
+       end
+ 
++      // again from the last counter, while the counters below it are nonzero
++      pair(12, regs_random(20));
++      wait_idle();
++      for (int i = 5; i >= 0; i--) begin
++        csr_wr(counters[i], $urandom());
++        check_counters($sformatf("after clearing 0x%03h with the lower counters set", counters[i]));
++      end
++
+       // save area across the top of the address space
+       set_base(64'hFF_FFFF_F000);
+       pair(0, regs_of_kind(200, KIND_DENSE));
+@@ -2237,6 +2371,54 @@
+       check_idle_status("end");
+     endtask
+ 
++    // CTRL and SAVE_BASE written around a handshake
++    // The write is acknowledged from two cycles before the save's handshake cycle to two after, for a save on
++    // each entry of the queue. A value that reaches a command after its handshake shows in the save's image
++    // (RAW) or in its address (SAVE_BASE).
++    task sample_rounds();
++      longint unsigned base;
++      bench_cmd        s;
++      csr_op           write;
++      int              after [4] = '{0, 0, 0, 0};
++      for (int offset = -3; offset <= 1; offset++) begin
++        for (int round = 0; round < 4; round++) begin
++          bit          raw;
++          int          addr;
++          logic [31:0] wdata;
++          wait_idle();
++          raw = 1'((offset + round / 2) & 1);
++          base = random_base();
++          enable(raw);
++          set_base(base);
++          addr = round[0] ? CSR_BASE_LO : CSR_CTRL;
++          wdata = round[0] ? 32'(base) ^ 32'h0001_0040 : {30'h0, !raw, 1'b1};
++          s = save_cmd(30 + round, regs_random(24));
++          write = new;
++          write.write = 1;
++          write.addr = addr;
++          write.wdata = wdata;
++          if (offset < 0) begin
++            csr_q.push_back(write);
++            tick(-offset);
++          end
++          issue(s);
++          if (offset >= 0) begin
++            tick(offset);
++            csr_q.push_back(write);
++          end
++          wait_done(s);
++          while (!write.done) tick();
++          if (write.ack_edge == s.taken_edge + 1) after[round]++;
++          if (round == 1) issue(save_cmd(34, regs_random(4)));
++        end
++      end
++      wait_idle();
++      enable();
++      foreach (after[round])
++        if (after[round] == 0) fail($sformatf("bench: no write of round %0d acknowledged in the cycle after the handshake", round));
++      check_counters("writes around a handshake");
++    endtask
++
+     // A held write of 1 to STRAY_BEAT meets a stray beat taken from four cycles before its acknowledge to
+     // three after. The beat's index reaches the compare only through its input register, so the flag is set
+     // no earlier than the edge after the beat is taken. A beat taken two cycles before the acknowledge
+@@ -2772,6 +2954,18 @@
+       file_round(26, 256, 0);
+       file_round(27, 60, 1);
+       wait_idle();
++
++      // a short save behind a long one
++      // The short save's payload leaves the ring while the long save's table still drains, so its own table
++      // starts some cycles after its ring phase, with the payload words counted there.
++      for (int i = 0; i < 3; i++) begin
++        issue(save_cmd(40, regs_of_kind(256, KIND_DENSE)));
++        issue(save_cmd(41, regs_random(1 + 3 * i)));
++        wait_idle();
++        issue(restore_cmd(40, 256));
++        issue(restore_cmd(41, 1 + 3 * i));
++        wait_idle();
++      end
+       status_poll = 0;
+       status_poll_report("order");
+       check_counters("save behind a restore of its warp");
+@@ -2798,6 +2992,511 @@
        wait_idle();
      endtask
  
@@ -723,7 +846,7 @@ diff -ruN base/tb/cse_bench_pkg.sv patched/tb/cse_bench_pkg.sv
      task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -2807,9 +3425,14 @@
+@@ -2807,9 +3506,14 @@
          "b2b_free": test_back_to_back(0);
          "b2b_held": test_back_to_back(1);
          "csr":      test_csr();
