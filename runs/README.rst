@@ -134,3 +134,21 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 0
      - 60.7%; drop 0.57% both rails
+   * - Clock skew of the worst path and cell growth at release 1.1
+     - 506465e, 9a07139
+     - GDS of both releases; clock trace, cell count by stage, a setup-floor trial of the ECO stage
+     - +46.7 (flow; +76.2 in the trial)
+     - 0
+     - +12.4 (FF, flow)
+     - 
+     - 
+     - 70,754 and 74,456 placed cells
+   * - ERROR_INFO as a functional ECO on the 1.1 database
+     - 40d690c to e0ab08a
+     - delta proof; ECO stage, GDS, views, sign-off with --record (SIGNOFF PASS)
+     - +55.4 (sign-off)
+     - 0
+     - +10.2 (FF, sign-off)
+     - 0 (ECO nets)
+     - 0
+     - 60.8%; 99 cells added, 0 moved
