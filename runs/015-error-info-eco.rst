@@ -106,7 +106,10 @@ to with every start cell locked. Fillers are taken out, put back with their old 
 cell stands, and only the gaps are filled anew. The stage then routes only the new nets and the start
 nets whose pins changed, with incremental global routing and the flow's detailed router, and repairs
 only where a path misses setup or the 6 ps hold floor, holding every start cell and net with
-``set_dont_touch``. On the real delta no path missed, so no repair round ran.
+``set_dont_touch``. On the real delta no path missed, so no repair round ran. The incremental global route wrote no
+congestion report, which the layout tool writes only when a gcell edge is over capacity (the flow's
+overflow gate reads it the same way), so the ECO's nets were routed globally without overflow; the
+ECO stage itself has no gate that stops on one.
 
 .. list-table:: Plan against outcome (ECO stage summary and the sign-off run with ``--record``)
    :header-rows: 1
