@@ -212,6 +212,10 @@ aimed at the new unit alone. ``runs/015-mutant-draws.csv`` lists every mutant th
   minimum reset, 8 only delay a grant, which the specification does not bound, and 4 are high counter
   bits that no short run reaches. None of these dispositions is proved, and the survivors of seeds 13,
   15, 17, 18 and 19 were not analysed.
+- The sign-off run with ``--record`` ran on the bench before those three rounds. On the final bench,
+  ``signoff run --only bench,coverage,mutants,gatesim`` passed: 15 of 15 bench items, lines and
+  branches 100%, gate simulation 24 of 24, mutants 30 of 30 and 20 of 20 with the default seed. The
+  release run below repeats them all.
 
 Failed or unchecked
 -------------------

@@ -152,3 +152,12 @@ with utilization of the core. Each run has its record beside this table.
      - 0 (ECO nets)
      - 0
      - 60.8%; 99 cells added, 0 moved
+   * - Release 1.2
+     - e0ab08a
+     - 1.1 GDS, ECO, views, sign-off of cse_eco, own checks (SIGNOFF PASS)
+     - +55.4 (sign-off)
+     - 0
+     - +10.2 (FF, sign-off)
+     - 0 (ECO nets)
+     - 0
+     - 60.8%; drop 0.57% both rails

@@ -11,9 +11,9 @@ and two descriptor macros.
 
 The block is delivered as release 1.2, which adds the first-error register `ERROR_INFO` (Interface
 specification, section First error) as a functional ECO on the routed layout of release 1.1: 99 cells
-placed among the 1.1 cells, none of which moved. The full sign-off run of `cse_eco` with `--record` on
-commit e0ab08a's layout ended in **SIGNOFF PASS** (29 checks passed, five not applicable); the run of
-`make signoff` from a clean checkout is under Releases. Release 1.1 keeps the block's own static drop
+placed among the 1.1 cells, none of which moved. `make signoff` from a clean checkout of commit e0ab08a
+ended in **SIGNOFF PASS** for `cse_eco` (30 checks passed, four not applicable, the recorded figures
+matched), with each of the own checks on the ECO'd layout passing (record "Release 1.2" in `runs/`). Release 1.1 keeps the block's own static drop
 within 1.0% per rail, half of the specification's 2%, so that the core grid has the other half.
 
 ## Targets and results
@@ -47,7 +47,7 @@ the SRAM macros' typical-only views are estimates.
 | equivalence | ECO'd netlist equal to the delta-applied synthesis netlist, and that one proved equal to the patched RTL before layout; RTL equal to the ECO'd netlist, 119 of 43,432 points on random cycles (the formatter's `descriptor_words`, as at 1.1) | record run, sign-off equiv and rtl; `make eco-delta-proof` |
 | coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20; 29 more draws put 43 mutants on new lines, all caught | record run, sign-off coverage and mutants; record of the ECO |
 | ECO size (own goals in `signoff/cse_eco.toml`, fixed before the first ECO run) | 99 cells added (at most 160), 0 removed, 0 moved, 239 nets rerouted (at most 400) | record run, sign-off frozen and goals |
-| CI | see Releases | |
+| CI | `make ci` passed 15 of 15 steps in 24 min from a clean clone of e0ab08a with an empty HOME, beside the release run | commit e0ab08a |
 
 ## Status
 
@@ -143,6 +143,43 @@ configuration has no goal on the drop, `git checkout 506465e && make signoff` re
 `make signoff` at e0ab08a or later rebuilds 1.2. From 1.2 on, `make signoff` signs off `cse_eco`
 only; `make signoff-base` runs the same steps on the 1.1 layout with `signoff/cse.toml`, which is not
 part of it.
+
+Release 1.2 is commit e0ab08a. A clean clone of the repository, with an empty HOME and only the
+installed tools, ran `make signoff` at four threads in 83 minutes (the 1.1 flow 14, the ECO 5, the
+views 3, the sign-off run 56 and the own checks 5):
+
+```
+PASS gds (847 s)
+PASS eco-src (0 s)
+PASS eco-delta (2 s)
+PASS eco-synth (13 s)
+PASS eco-delta-proof (73 s)
+PASS eco-layout (60 s)
+PASS eco-gds (146 s)
+PASS eco-picture (15 s)
+PASS eco.signoff-views (162 s)
+PASS eco.signoff-run (3384 s)
+PASS eco.final-scan-sim (8 s)
+PASS eco.final-x-sim (8 s)
+PASS eco.final-vt-share (1 s)
+PASS eco.final-check-placement (159 s)
+PASS eco.final-pin-order (1 s)
+PASS eco.final-figures (40 s)
+PASS eco.final-integration-figures (52 s)
+PASS eco.test-view-read-back (28 s)
+PASS eco.test-integration-figures (2 s)
+PASS eco.test-final-pin-order (3 s)
+20 passed, 0 failed or open
+PASS  goals        12 of 12 items passed, 0 s
+PASS  record       19 of 19 items passed, 0 s
+SIGNOFF PASS cse_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+Its 1.1 final DEF equals that of the 1.1 release run and its ECO'd DEF that of the run with `--record`,
+byte for byte. The goals include the drop (0.574% against 1.0%) and the ECO's size goals. The views
+(GDS, LEF, Liberty of `func` at SS, TT and FF and of `shift` at SS and FF, netlist, SPEF, SDC) were
+built from the ECO'd database and each read back by its consumer; the LEF equals that of 1.1. The
+commits after e0ab08a change only documents and records.
 
 Release 1.1 is commit 506465e. A clean clone of the repository, with an empty HOME and only the
 installed tools, ran `make signoff` at four threads (92 minutes: the flow 14, the views 3, the sign-off run 68 and the own checks 7):
