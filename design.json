@@ -12,6 +12,7 @@
     "rtl/cse_formatter.sv",
     "rtl/cse_expand_xbar.sv",
     "rtl/cse_sequencer.sv",
+    "rtl/cse_error_info.sv",
     "rtl/cse_regs.sv",
     "rtl/cse.sv"
   ],
@@ -19,8 +20,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {

@@ -109,6 +109,10 @@ module cse #(
   logic                        save_completed;
   logic                        restore_completed;
   logic                        bad_command;
+  logic                        queue_head;
+  logic [1:0]                  queue_valid;
+  logic [1:0]                  queue_restore;
+  logic [5:0]                  queue_warp [2];
   logic                        class_valid;
   logic [511:0]                class_low_data;
   logic [511:0]                class_high_data;
@@ -194,6 +198,12 @@ module cse #(
     .reserved_class    (reserved_class),
     .payload_length    (payload_length),
     .bad_command       (bad_command),
+    .queue_head        (queue_head),
+    .entry_valid       (queue_valid),
+    .entry_restore     (queue_restore),
+    .entry_warp        (queue_warp),
+    .restore_bank      (restore_bank),
+    .ring_bank         (ring_bank),
     .save_completed    (save_completed),
     .restore_completed (restore_completed),
     .register_saved    (class_valid),
@@ -249,7 +259,11 @@ module cse #(
     .commands           (commands),
     .save_completed     (save_completed),
     .restore_completed  (restore_completed),
-    .bad_command        (bad_command)
+    .bad_command        (bad_command),
+    .queue_head         (queue_head),
+    .queue_valid        (queue_valid),
+    .queue_restore      (queue_restore),
+    .queue_warp         (queue_warp)
   );
 
   // INTAKE

@@ -30,6 +30,13 @@ module cse_regs #(
   input  logic                 reserved_class,
   input  logic                 payload_length,
   input  logic                 bad_command,
+  // COMMAND QUEUE
+  input  logic                 queue_head,
+  input  logic [1:0]           entry_valid,
+  input  logic [1:0]           entry_restore,
+  input  logic [5:0]           entry_warp [2],
+  input  logic                 restore_bank,
+  input  logic                 ring_bank,
   input  logic                 save_completed,
   input  logic                 restore_completed,
   input  logic                 register_saved,
@@ -44,6 +51,7 @@ module cse_regs #(
   localparam logic [9:0] ADDRESS_SAVE_BASE_HI       = 10'h003;
   localparam logic [9:0] ADDRESS_STATUS             = 10'h004;
   localparam logic [9:0] ADDRESS_ERROR              = 10'h005;
+  localparam logic [9:0] ADDRESS_ERROR_INFO         = 10'h006;
   localparam logic [9:0] ADDRESS_SAVES              = 10'h008;
   localparam logic [9:0] ADDRESS_RESTORES           = 10'h009;
   localparam logic [9:0] ADDRESS_REGISTERS_SAVED    = 10'h00A;
@@ -74,6 +82,7 @@ module cse_regs #(
   logic [31:0] stray_beats;
   logic [31:0] read_value;
   logic [15:0] status;
+  logic [31:0] error_info;
 
   // PORT REGISTERS
   always_ff @(posedge clock) begin
@@ -140,6 +149,20 @@ module cse_regs #(
     end
   end
 
+  cse_error_info u_error_info (
+    .clock         (clock),
+    .reset_n       (reset_n),
+    .raised        (error_set),
+    .clear         (write && (port_address == ADDRESS_ERROR_INFO)),
+    .head          (queue_head),
+    .entry_valid   (entry_valid),
+    .entry_restore (entry_restore),
+    .entry_warp    (entry_warp),
+    .restore_bank  (restore_bank),
+    .ring_bank     (ring_bank),
+    .value         (error_info)
+  );
+
   // EVENT REGISTERS
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -198,6 +221,7 @@ module cse_regs #(
       ADDRESS_SAVE_BASE_HI:       read_value = {24'd0, save_base[39:32]};
       ADDRESS_STATUS:             read_value = {16'd0, status};
       ADDRESS_ERROR:              read_value = {27'd0, error};
+      ADDRESS_ERROR_INFO:         read_value = error_info;
       ADDRESS_SAVES:              read_value = saves;
       ADDRESS_RESTORES:           read_value = restores;
       ADDRESS_REGISTERS_SAVED:    read_value = registers_saved;

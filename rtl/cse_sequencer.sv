@@ -54,7 +54,12 @@ module cse_sequencer #(
   output logic [1:0]           commands,
   output logic                 save_completed,
   output logic                 restore_completed,
-  output logic                 bad_command
+  output logic                 bad_command,
+  // QUEUE STATE
+  output logic                 queue_head,
+  output logic [1:0]           queue_valid,
+  output logic [1:0]           queue_restore,
+  output logic [5:0]           queue_warp [2]
 );
 
   typedef enum logic [2:0] {
@@ -141,6 +146,11 @@ module cse_sequencer #(
   // file holds the register that the save's handshake asked for and the restore may still write it.
   assign save_waits = !cmd_restore && ((counted[0] && entry_restore[0] && (entry_warp[0] == cmd_warp))
                                        || (counted[1] && entry_restore[1] && (entry_warp[1] == cmd_warp)));
+
+  assign queue_head = head;
+  assign queue_valid = {entry_valid[1], entry_valid[0]};
+  assign queue_restore = {entry_restore[1], entry_restore[0]};
+  assign queue_warp = entry_warp;
 
   // GRANTS
   // A command waits for one cycle after it is taken, while its count is checked and its area is formed.

@@ -9,5 +9,6 @@ rtl/cse_pack_xbar.sv
 rtl/cse_formatter.sv
 rtl/cse_expand_xbar.sv
 rtl/cse_sequencer.sv
+rtl/cse_error_info.sv
 rtl/cse_regs.sv
 rtl/cse.sv

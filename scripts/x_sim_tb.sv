@@ -2,7 +2,7 @@
 
 module x_sim_tb;
 
-  localparam real PERIOD = 0.943;
+  localparam real PERIOD = 0.833;
   localparam int RESET_CYCLES = 4;  // the minimum of the Reset section
   localparam int IDLE_CYCLES = 20;
   localparam int FIRST_CHECKED = 3;  // outputs are defined from the third edge of reset on

@@ -1,0 +1,89 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                     # twice the planned size
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# The specification's memory power for the static drop is given at 1.06 GHz. The 1.2 GHz grade scales it with the clock (943 / 833).
+[power]
+macro_mw.fakeregfile_64x64 = 2.27
+macro_mw.fakeram7_256x34 = 1.36
+
+# CLOCK
+# The 1.2 GHz grade: core_clk at 833 ps in the functional mode. Scan shift, uncertainty and OCV stay as specified.
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# PORT BUDGETS
+# The specification's outside delays are those of the neighbouring logic and stay as absolute times at the faster clock.
+
+# WEST: register read and write-back
+[[timing.port]]
+name = ["rr_*", "wb_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# EAST: save and restore streams
+[[timing.port]]
+name = ["sv_*", "rs_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# SOUTH: command, register port, scan, clock and reset
+[[timing.port]]
+name = ["cmd_*", "csr_*", "scan_*", "core_clk", "rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# THROUGHPUT AND LATENCY
+# In cycles, as specified; at 833 ps the same bounds are shorter in time.
+[[goal]]
+figure = "bench_max_save_cycles_per_register"
+max = 2.0
+
+[[goal]]
+figure = "bench_max_restore_cycles_per_register"
+max = 2.0
+
+[[goal]]
+figure = "bench_max_save_latency_cycles"
+max = 7
+
+[[goal]]
+figure = "bench_max_restore_latency_cycles"
+max = 6
+
+# OUTLINE
+# The frozen outline of the 1.06 GHz block, so that the faster grade drops into the same place in the shader core.
+[[goal]]
+figure = "die_area_um2"
+max = 29338
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_height_um / die_width_um"
+min = 1.0
+max = 1.3
