@@ -2,7 +2,7 @@ include tools/tools.mk
 
 DESIGN := cse
 BUILD ?= build/$(DESIGN)
-# The ECO's build starts from the routed database of the base build and has no flow stages of its own.
+# A functional ECO starts from the routed database of the base build and has no flow stages of its own.
 ECO_START := build/$(DESIGN)
 ECO_BUILD := build/$(DESIGN)_eco
 BASE_FLOW := $(if $(filter $(ECO_BUILD),$(BUILD)),,yes)
@@ -246,41 +246,41 @@ test-view-read-back: $(BUILD)/views/done
 	MAKE='$(MAKE)' KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' scripts/test_view_read_back.sh $(BUILD)/views $(BUILD)/view_tests
 
 # SIGNOFF
-# The configuration names the default build folder; another one gets a copy with its own paths.
-SIGNOFF_CONFIG = $(if $(filter build/cse,$(BUILD)),signoff/cse.toml,$(if $(BASE_FLOW),$(BUILD)/signoff.toml,signoff/cse_eco.toml))
+# Both configurations judge the one layout: cse_1200mhz with the 1.2 GHz grade's limits, and cse with the
+# specification's limits at 1.06 GHz. Each has its own output folder, and a build folder other than the
+# default gets copies of the configurations with its own paths.
+GRADE := cse_1200mhz
+SIGNOFF_NAMES := $(GRADE) cse
 SIGNOFF_ONLY ?= slack,electrical
-$(BUILD)/signoff.toml: signoff/cse.toml
-	sed -e 's|"build/cse/|"$(BUILD)/|' -e '/^include/a name = "cse"' signoff/cse.toml > $@
+signoff_config = $(if $(filter build/cse,$(BUILD)),signoff/$(1).toml,$(BUILD)/$(1).toml)
+signoff_out = $(BUILD)/signoff$(if $(filter $(GRADE),$(1)),,_$(1))
+$(BUILD)/%.toml: signoff/%.toml
+	sed -e 's|"build/cse/|"$(BUILD)/|' -e '/^include/a name = "$*"' $< > $@
 
-# The delivered block is release 1.2: the 1.1 flow to GDS, the ECO on its routed database, the views of the
-# ECO'd layout, every sign-off check of cse_eco and our own checks on the ECO'd layout, each reported in the
-# summary before the target fails. Only SIGNOFF PASS passes: SIGNOFF OPEN is reported as OPEN and fails the
-# target too, since the block is then not signed off. signoff-base runs the same on the 1.1 layout alone.
-CHECK_STEPS = signoff-views signoff-run $(FINAL_CHECKS)
-SIGNOFF_STEPS = gds eco-src eco-delta eco-synth eco-delta-proof eco-layout eco-gds eco-picture $(addprefix eco.,$(CHECK_STEPS))
+# The delivered block is release 2.0: the flow to GDS, the views, every sign-off check of both
+# configurations and our own checks on the final layout, each reported in the summary before the target
+# fails. Only SIGNOFF PASS passes: SIGNOFF OPEN is reported as OPEN and fails the target too, since the
+# block is then not signed off.
+CHECK_STEPS = signoff-views $(addprefix signoff-run-,$(SIGNOFF_NAMES)) $(FINAL_CHECKS)
 signoff:
-	@MAKE='$(MAKE)' scripts/run_steps.sh $(ECO_BUILD)/signoff_summary.txt $(ECO_BUILD)/signoff_logs $(SIGNOFF_STEPS)
-
-signoff-base:
 	@MAKE='$(MAKE)' scripts/run_steps.sh $(BUILD)/signoff_summary.txt $(BUILD)/signoff_logs gds $(CHECK_STEPS)
-
-# A step on the ECO's build, with the patched RTL for the four-state run
-eco.%:
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) X_SIM_RTL_LIST=$(ECO_SRC)/files.f $*
 
 # A failed flow has left no final stage, so the views do not try to build it once more.
 signoff-views:
 	@test -f $(BUILD)/final/done || { echo "no final stage in $(BUILD)"; exit 1; }
 	$(MAKE) --no-print-directory views
 
-signoff-run: $(if $(filter build/cse,$(BUILD)),,$(if $(BASE_FLOW),$(BUILD)/signoff.toml))
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(if $(RECORD),--record) \
-	    > $(BUILD)/signoff.log 2>&1; echo "signoff exit $$?"
-	tail -40 $(BUILD)/signoff.log
-	grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log
+# One whole sign-off run at a time, since a run takes most of the memory. RECORD=1 writes the figures of
+# runs/signoff.csv.
+signoff-run: signoff-run-$(GRADE)
+signoff-run-%: $(if $(filter build/cse,$(BUILD)),,$(BUILD)/%.toml)
+	signoff run $(call signoff_config,$*) -j $(THREADS) --out $(call signoff_out,$*) $(if $(RECORD),--record) \
+	    > $(call signoff_out,$*).log 2>&1; echo "signoff exit $$?"
+	tail -40 $(call signoff_out,$*).log
+	grep -q "^SIGNOFF PASS" $(call signoff_out,$*).log
 
-signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(if $(BASE_FLOW),$(BUILD)/signoff.toml))
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff_timing
+signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(BUILD)/$(GRADE).toml)
+	signoff run $(call signoff_config,$(GRADE)) -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff_timing
 
 # DROP MAP
 # Static drop of each rail per layer, at the sign-off's power per instance with the specification's memory
@@ -299,7 +299,7 @@ IR_MAP_UNMATCHED ?=
 .PHONY: ir-map
 ir-map:
 	mkdir -p $(IR_MAP_DIR)
-	scripts/ir_map.py power $(IR_MAP_POWER) signoff/cse.limits.toml signoff/cse.toml > $(IR_MAP_DIR)/power.txt
+	scripts/ir_map.py power $(IR_MAP_POWER) signoff/$(GRADE).limits.toml signoff/$(GRADE).toml > $(IR_MAP_DIR)/power.txt
 	IR_DIR=$(IR_MAP_DIR) IR_DEF=$(IR_MAP_DEF) IR_POWER=$(IR_MAP_DIR)/power.txt IR_VOLTS=$(IR_MAP_VOLTS) IR_TRIAL=$(IR_MAP_TRIAL) \
 	    IR_UNMATCHED=$(IR_MAP_UNMATCHED) \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init scripts/ir_map.tcl > $(IR_MAP_DIR)/log 2>&1 \
@@ -456,7 +456,7 @@ x-sim-selftest:
 
 # CONTINUOUS INTEGRATION
 # The test command. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := ci-signoff ci-flow ci-early equivalence eco-delta-proof test-check-placement test-vt-share granule-check \
+CI_STEPS := ci-signoff ci-flow ci-early equivalence test-check-placement test-vt-share granule-check \
     scan-sim-ci x-sim scan-sim-selftest x-sim-selftest pin-order-check test-route-overflow test-figures
 
 .PHONY: ci ci-signoff ci-early granule-check scan-sim-ci pin-order pin-order-check test-route-overflow final-figures \
@@ -465,12 +465,11 @@ CI_STEPS := ci-signoff ci-flow ci-early equivalence eco-delta-proof test-check-p
 ci:
 	scripts/run_checks.sh $(CI_STEPS)
 
-# The function checks are those of the delivered design, release 1.2; the 1.1 bench is frozen.
-ci-signoff: eco-src
-	signoff run signoff/cse_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+ci-signoff:
+	signoff run signoff/$(GRADE).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-early: ci-flow
-	signoff run signoff/cse.toml -j $(THREADS) --early $(BUILD)/ci/cse.def --out build/signoff/early
+	signoff run signoff/$(GRADE).toml -j $(THREADS) --early $(BUILD)/ci/cse.def --out build/signoff/early
 
 scan-sim-ci: ci-flow
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/ci/cse.v
@@ -494,6 +493,5 @@ pin-order-check: $(BUILD)/floorplan/done
 include scripts/figures.mk
 include scripts/integration.mk
 
-# RELEASE 1.2 ECO
-include eco/delta.mk
+# FUNCTIONAL ECO
 include eco/layout.mk

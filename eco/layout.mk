@@ -1,12 +1,16 @@
 # FUNCTIONAL ECO
-# The delta is applied to the routed final database of the base build, into a build folder of its own.
+# A delta (scripts/eco_delta.py) is applied to the routed final database of the base build, into a build
+# folder of its own: make eco-layout ECO_DELTA=FILE.
 ECO_OUT = $(ECO_BUILD)/final
+ECO_DELTA ?=
 
 .PHONY: eco-layout eco-gds eco-picture
 
 INPUTS_eco_layout = tools/tools.mk eco/layout.tcl flow/settings.tcl $(SDC_FILES) $(SCENE_FILES) $(ECO_DELTA) \
     $(ECO_START)/final/cse.odb
-$(ECO_OUT)/inputs.sha: $(ECO_START)/final/done $(ECO_BUILD)/delta/done FORCE
+$(ECO_OUT)/inputs.sha: $(ECO_START)/final/done FORCE
+	@test -f "$(ECO_DELTA)" || { echo "ECO_DELTA names no delta file: '$(ECO_DELTA)'"; exit 1; }
+	@mkdir -p $(@D)
 	@STAMP_TEXT='$(STAMP_TEXT)' $(STAMP) $@ $(INPUTS_eco_layout)
 
 eco-layout: $(ECO_OUT)/done
