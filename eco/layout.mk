@@ -1,4 +1,5 @@
 # FUNCTIONAL ECO
+include tools/eco.mk
 # A delta (scripts/eco_delta.py) is applied to the routed final database of the base build, into a build
 # folder of its own: make eco-layout ECO_DELTA=FILE.
 ECO_OUT = $(ECO_BUILD)/final

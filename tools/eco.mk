@@ -1,4 +1,5 @@
 
 # ECO
-# $(call synthesize_delta,OUT_DIR,FILES): the ECO's logic alone, as OUT_DIR/delta.v
+# $(call synthesize_delta,OUT_DIR,FILES), with DELTA_TOP and DELTA_SDC in the environment: the ECO's logic
+# alone, as OUT_DIR/delta.v
 synthesize_delta = $(SYNTHESIS_TOOL) tools/synth_delta.tcl $(1) $(2)

@@ -7,12 +7,12 @@ read_liberty -dont_use $synth_dont_use {*}$slow_libs
 read_lef $tech_lef {*}$cell_lefs
 
 # DESIGN
-# The ECO's logic alone, between the start netlist's register outputs and its read-data D pins.
-read_rtl -top cse_eco_delta {*}[lrange $argv 1 end]
+# The ECO's logic alone, between the start netlist's register outputs and the D pins that it drives.
+read_rtl -top $::env(DELTA_TOP) {*}[lrange $argv 1 end]
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-read_sdc eco/delta.sdc
+read_sdc $::env(DELTA_SDC)
 synthesize
 
 # RESULTS
