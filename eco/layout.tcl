@@ -411,14 +411,48 @@ puts "ECO: scan enables on [dict size $enable_nets] branches of scan_en: $enable
 
 # ROUTE
 # Only the nets whose pins changed lose their wires, and the router takes the new nets from their global routes.
-proc route_nets {nets} {
-    global out_dir bottom_layer top_layer route_end_iteration block
+proc route_nets {nets route} {
+    global out_dir bottom_layer top_layer route_end_iteration block route_overflows
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+    # OVERFLOW GATE
+    # The incremental route can end with overflow and no error, and its congestion report is written only where
+    # an edge is over. The figure is read from the Total row of its final congestion table (max H, max V, total),
+    # and a route without that row stops the stage.
+    file delete -force $out_dir/congestion.rpt
+    utl::teeStringBegin
+    set route_failed [catch {global_route -end_incremental -verbose -congestion_report_file $out_dir/congestion.rpt} \
+        route_message]
+    set route_log [utl::teeStringEnd]
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log]
+    if {[llength $totals]} {
+        lassign [lrange $totals end-2 end] horizontal vertical overflow
+        set figure "$route $overflow (max H $horizontal, max V $vertical)"
+    } else {
+        set overflow ""
+        set figure "$route unread"
+    }
+    lappend route_overflows $figure
+    if {$route_failed || $overflow ne "0"} {
+        set summary [open $out_dir/summary.txt w]
+        puts $summary "eco_route_overflow [join $route_overflows {, }]"
+        close $summary
+    }
+    if {$overflow eq ""} {
+        error "global route ($route): no overflow figure in the router's output[expr {$route_failed ? ", $route_message" : ""}]"
+    }
+    if {$overflow > 0} {
+        error "global route ($route): overflow $overflow (max H $horizontal, max V $vertical), see $out_dir/congestion.rpt"
+    }
+    if {$route_failed} {
+        error $route_message
+    }
+    puts "ECO: global route ($route) overflow 0"
+
     set options [list -output_drc $out_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -droute_end_iter $route_end_iteration -verbose 1]
     if {[catch {detailed_route {*}$options} message]} {
@@ -454,7 +488,8 @@ proc route_nets {nets} {
     return [detailed_route_num_drvs]
 }
 set routed_nets [concat [dict keys $changed_nets] $new_nets]
-set violations [route_nets $routed_nets]
+set route_overflows {}
+set violations [route_nets $routed_nets first]
 set open_faults [check_wiring]
 
 # TIMING OF THE NEW CELLS
@@ -568,7 +603,7 @@ if {[llength $misses]} {
         $object setDoNotTouch 0
     }
     puts "ECO: repair added [llength $repair_cells] cells and changed [llength $repaired_nets] nets"
-    set violations [route_nets $repaired_nets]
+    set violations [route_nets $repaired_nets repair]
     set open_faults [check_wiring]
     write_db $out_dir/cse.odb
     write_def $out_dir/cse.def
@@ -626,6 +661,7 @@ source flow/reports.tcl
 set summary [open $out_dir/summary.txt a]
 puts $summary "router_violations $violations"
 puts $summary "wiring_faults $open_faults"
+puts $summary "eco_route_overflow [join $route_overflows {, }]"
 
 puts $summary "eco_cells_added [expr {[llength $new_cells] + [llength $repair_cells]}]: [llength $new_flops] flops,\
     [expr {[llength $new_cells] - [llength $new_flops]}] gates, [llength $repair_cells] repair cells"
