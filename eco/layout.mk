@@ -5,7 +5,7 @@ include tools/eco.mk
 ECO_OUT = $(ECO_BUILD)/final
 ECO_DELTA ?=
 
-.PHONY: eco-layout eco-gds eco-picture
+.PHONY: eco-layout eco-gds eco-picture test-eco-overflow
 
 INPUTS_eco_layout = tools/tools.mk eco/layout.tcl flow/settings.tcl $(SDC_FILES) $(SCENE_FILES) $(ECO_DELTA) \
     $(ECO_START)/final/cse.odb
@@ -38,3 +38,7 @@ $(ECO_OUT)/cse_eco.png: $(ECO_OUT)/done eco/picture.tcl
 	ECO_DIR=$(ECO_OUT) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init eco/picture.tcl \
 	    > $(ECO_OUT)/picture.log 2>&1 || { tail -5 $(ECO_OUT)/picture.log; exit 1; }
 	grep "^ECO PICTURE" $(ECO_OUT)/picture.log
+
+# The ECO stage must stop with the overflow figure on a delta crowded into one spot and pass the 1.2 delta.
+test-eco-overflow: $(ECO_START)/final/cse.odb scripts/test_eco_overflow.sh
+	LAYOUT='$(call layout,eco/layout.tcl)' scripts/test_eco_overflow.sh $(ECO_START)/final $(ECO_BUILD)/overflow_tests
