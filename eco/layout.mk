@@ -39,6 +39,6 @@ $(ECO_OUT)/cse_eco.png: $(ECO_OUT)/done eco/picture.tcl
 	    > $(ECO_OUT)/picture.log 2>&1 || { tail -5 $(ECO_OUT)/picture.log; exit 1; }
 	grep "^ECO PICTURE" $(ECO_OUT)/picture.log
 
-# The ECO stage must stop with the overflow figure on a delta crowded into one spot and pass the 1.2 delta.
-test-eco-overflow: $(ECO_START)/final/cse.odb scripts/test_eco_overflow.sh
+# The ECO stage must stop with the overflow figure on a delta crowded into one spot and pass a small one.
+test-eco-overflow: $(ECO_START)/final/done scripts/test_eco_overflow.sh
 	LAYOUT='$(call layout,eco/layout.tcl)' scripts/test_eco_overflow.sh $(ECO_START)/final $(ECO_BUILD)/overflow_tests

@@ -5,6 +5,11 @@ work=$2
 cases=tests/cases/eco_overflow
 status=0
 rm -rf "$work"
+mkdir -p "$work"
+
+# Both deltas come from the start layout's own flops, so the test follows the database it starts from.
+python3 $cases/crowd_delta.py "$start/cse.def" 300 > "$work/crowded_delta.tcl" || exit 1
+python3 $cases/crowd_delta.py "$start/cse.def" 12 > "$work/clean_delta.tcl" || exit 1
 
 # Runs the ECO stage with LAYOUT, the stage's command line, and leaves its exit code in $code.
 run_stage() {
@@ -16,7 +21,7 @@ run_stage() {
 
 # CROWDED DELTA
 # 300 gates drawn into one spot overflow the global route, and the stage must stop there with the figure.
-run_stage crowded $cases/crowded_delta.tcl 600
+run_stage crowded "$work/crowded_delta.tcl" 600
 message=$(grep -m1 -oE "global route \(first\): overflow [1-9][0-9]* \([^)]*\)" "$work/crowded/log")
 if [ $code -eq 124 ]; then
     echo "FAIL crowded delta: the stage ran past 600 s, see $work/crowded/log"
@@ -29,8 +34,8 @@ else
 fi
 
 # CLEAN DELTA
-# The release 1.2 delta routes without overflow and must pass the whole stage.
-run_stage clean $cases/clean_delta.tcl 1800
+# Twelve such gates route without overflow and must pass the whole stage.
+run_stage clean "$work/clean_delta.tcl" 1800
 if [ $code -ne 0 ] || ! grep -qE "^eco_route_overflow first 0 \(" "$work/clean/summary.txt"; then
     echo "FAIL clean delta: exit $code, see $work/clean/log"
     status=1
