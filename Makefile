@@ -36,6 +36,7 @@ EXTRA_global_route := $(SCENE_FILES) scripts/route_overflow.py
 EXTRA_detail_route := $(SCENE_FILES)
 EXTRA_eco := $(SCENE_FILES)
 EXTRA_final := $(SCENE_FILES)
+EXTRA_detail_place := flow/spare_cells.tcl
 
 # Congestion map from the global routes, against the tracks that the router may use
 CONGESTION_MAP = scripts/congestion_map.py $(1)/cse.segments $(1)/cse.def $(call SETTING,tech_lef) $(1)/congestion.png \

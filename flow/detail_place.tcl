@@ -30,6 +30,10 @@ foreach bterm [$block getBTerms] {
     insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer_$name -net_name port_net_$name
 }
 
+# SPARE CELLS
+# Placed and held before the repairs and the legalizer, which then work around them.
+source flow/spare_cells.tcl
+
 # Slew, load and fanout repair buffers the reset and the scan enable before legalizing.
 estimate_parasitics -placement
 repair_design

@@ -124,6 +124,20 @@ set place_density 0.55
 set slvt_max_pct 25                 ;# the specification's limit on SLVT cells; LVT is free
 set port_buffer BUFx4_ASAP7_75t_L
 
+# SPARE CELLS
+# Combinational spares for later metal-only fixes, placed and held before the detailed placement
+# (flow/spare_cells.tcl). The mix of one cluster: masters and drives that the synthesized netlist uses
+# (RVT, its main Vt; no xp or x1p drives, which synthesis bars; the library has no MUX2), no flops.
+set spare_mix {
+    INVx1_ASAP7_75t_R 4  INVx2_ASAP7_75t_R 2  BUFx2_ASAP7_75t_R 2
+    NAND2x1_ASAP7_75t_R 3  NOR2x1_ASAP7_75t_R 3
+    AOI21x1_ASAP7_75t_R 2  OAI21x1_ASAP7_75t_R 2  AOI22x1_ASAP7_75t_R 1  OAI22x1_ASAP7_75t_R 1  AOI211x1_ASAP7_75t_R 1
+}
+set spare_share 0.01                ;# of the netlist's standard cells; the cluster count follows from it and the mix
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 16             ;# inputs a tie cell holds; a cluster gets as many ties as that takes
+set spare_sequential {DFF* SDF* DHL* DLL* ICG* *LATCH*}   ;# masters that may never be spares
+
 # CLOCK TREE
 set clock_port core_clk
 set clock_wire_layer M5
