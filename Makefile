@@ -316,9 +316,9 @@ ir-map:
 # and its pin order against the delivered one. They build nothing, so a missing input fails its step.
 FINAL_CHECKS_DIR = $(BUILD)/final_checks
 FINAL_CHECKS := final-scan-sim final-x-sim final-vt-share final-check-placement final-pin-order final-figures \
-    final-integration-figures test-view-read-back test-integration-figures test-final-pin-order
+    final-integration-figures test-view-read-back test-integration-figures test-final-pin-order final-spare-cells
 
-.PHONY: signoff-views signoff-run final-checks $(FINAL_CHECKS) test-final-pin-order
+.PHONY: signoff-views signoff-run final-checks $(FINAL_CHECKS) test-final-pin-order spare-check spare-table test-spare-cells
 
 final-checks:
 	@MAKE='$(MAKE)' scripts/run_steps.sh $(FINAL_CHECKS_DIR)/summary.txt $(FINAL_CHECKS_DIR)/logs $(FINAL_CHECKS)
@@ -370,6 +370,25 @@ test-final-pin-order:
 	grep -qF -f tests/cases/pin_order/pins_swapped/expect $(BUILD)/pin_order_tests/log
 	echo "pass pins_swapped: $$(grep -m1 '^[<>]' $(BUILD)/pin_order_tests/log)"
 	rm -f $(BUILD)/pin_order_tests/cse.def
+
+# SPARE CELLS
+# The spares that the detailed placement planned (its spare_cells.place) must be in the DEF as planned: FIXED,
+# every input on a spare tie net, every output open. The table of clusters is for the integration notes.
+# The ECO build of release 1.2 starts from the 1.1 layout, which has no spares.
+SPARE_DEF ?= $(BUILD)/final/cse.def
+SPARE_PLAN ?= $(BUILD)/detail_place/spare_cells.place
+spare-check:
+	scripts/spare_cells.py check $(SPARE_DEF) --plan $(SPARE_PLAN)
+
+spare-table:
+	@scripts/spare_cells.py table $(SPARE_DEF)
+
+final-spare-cells:
+	$(if $(BASE_FLOW),$(MAKE) --no-print-directory spare-check,@echo "no spare cells in $(BUILD), which starts from the 1.1 layout")
+
+# Each case breaks one rule in a copy of the placed DEF, and the check must name that fault.
+test-spare-cells: $(BUILD)/detail_place/done
+	scripts/test_spare_cells.sh $(BUILD)/detail_place/cse.def $(BUILD)/detail_place/spare_cells.place $(BUILD)/spare_tests
 
 # CI
 # The placed DEF serves the early sign-off run, the netlist the equivalence check.
@@ -458,7 +477,7 @@ x-sim-selftest:
 # CONTINUOUS INTEGRATION
 # The test command. Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := ci-signoff ci-flow ci-early equivalence test-check-placement test-vt-share granule-check \
-    scan-sim-ci x-sim scan-sim-selftest x-sim-selftest pin-order-check test-route-overflow test-figures
+    scan-sim-ci x-sim scan-sim-selftest x-sim-selftest pin-order-check test-route-overflow test-figures test-spare-cells
 
 .PHONY: ci ci-signoff ci-early granule-check scan-sim-ci pin-order pin-order-check test-route-overflow final-figures \
     final-integration-figures
