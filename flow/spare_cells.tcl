@@ -234,7 +234,7 @@ set spare_cells_grid [lrange [lsort -integer -decreasing -index 2 $spare_cells_g
 set spare_cells_grid [lsort -integer -index 1 [lsort -integer -index 0 $spare_cells_grid]]
 
 # PLACEMENT
-# Largest masters first, each on the free site nearest its grid cell's centre, within the grid cell.
+# Largest masters first, each on the free site nearest the cluster's first cell, within the grid cell.
 # Cells are numbered in the order of the mix.
 set spare_order {}
 set n 0
