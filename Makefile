@@ -374,7 +374,6 @@ test-final-pin-order:
 # SPARE CELLS
 # The spares that the detailed placement planned (its spare_cells.place) must be in the DEF as planned: FIXED,
 # every input on a spare tie net, every output open. The table of clusters is for the integration notes.
-# The ECO build of release 1.2 starts from the 1.1 layout, which has no spares.
 SPARE_DEF ?= $(BUILD)/final/cse.def
 SPARE_PLAN ?= $(BUILD)/detail_place/spare_cells.place
 spare-check:
@@ -383,8 +382,7 @@ spare-check:
 spare-table:
 	@scripts/spare_cells.py table $(SPARE_DEF)
 
-final-spare-cells:
-	$(if $(BASE_FLOW),$(MAKE) --no-print-directory spare-check,@echo "no spare cells in $(BUILD), which starts from the 1.1 layout")
+final-spare-cells: spare-check
 
 # Each case breaks one rule in a copy of the placed DEF, and the check must name that fault.
 test-spare-cells: $(BUILD)/detail_place/done

@@ -1,12 +1,3 @@
-# SPARE CELLS
-# Sourced by the detailed placement stage after the port buffers and before repair_design and
-# detailed_placement. Clusters of combinational spare gates, spread on a grid over the core, take free
-# sites that the global placement left in the rows; each input is tied to a tie cell of its cluster and
-# each output is left open. The spares and tie cells are FIRM and dont_touch, so that the repairs and the
-# legalizer leave them where they are. Reads the SPARE CELLS settings; writes $out_dir/spare_cells.txt
-# (one line per cluster) and $out_dir/spare_cells.place (one line per instance).
-# Fails when a cluster cannot be placed whole.
-
 set spare_start [clock milliseconds]
 set spare_block [ord::get_db_block]
 set spare_db [ord::get_db]
