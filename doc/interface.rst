@@ -30,7 +30,7 @@ port. All ports are synchronous to ``core_clk``.
    * - ``core_clk``
      - in
      - 1
-     - the only clock, 943 ps
+     - the only clock, 943 ps (1.06 GHz), or 833 ps in the 1.2 GHz grade
    * - ``rst_n``
      - in
      - 1

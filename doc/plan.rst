@@ -7,7 +7,9 @@ compressed form and then restores the incoming warp's registers, in register ord
 the ports is given in the Interface specification. This plan gives the units, the pipelines, the
 memories, the clocking and the floorplan, with the sizes and margins that follow from them.
 
-The block is one level, implemented flat on ASAP7 at 1.06 GHz (``core_clk``, 943 ps). It holds about
+The block is one level, implemented flat on ASAP7. It is signed off at 1.06 GHz (``core_clk``, 943 ps),
+the specification's clock, and from release 2.0 also at 1.2 GHz (833 ps), the shader core's fast bin,
+with one layout for both grades. It holds about
 50,000 standard cells and 18 SRAM macros.
 
 Units
@@ -217,27 +219,33 @@ driven by ``BUFx4_ASAP7_75t_L``.
    * - edge
      - interfaces
      - budget (ps)
-     - left for the block (ps)
+     - left at 943 ps (ps)
+     - left at 833 ps (ps)
      - load (fF)
    * - west
      - register read, write-back
      - 375
      - 540
+     - 430
      - 5
    * - east
      - save and restore streams
      - 470
      - 445
+     - 335
      - 10
    * - south
      - command, register port, scan, reset
      - 510
      - 405
+     - 295
      - 10
 
-The time left is the period less the budget and the setup uncertainty. It holds the port register's
-setup or clock-to-output and the wire to the pin, so every port register is placed within a few um
-of its pin, and the only logic between a port and its register is the handshake of a ready input.
+The time left is the period less the budget and the setup uncertainty. The budgets are the delays of
+the logic outside the block, so they stay as absolute times in the 1.2 GHz grade and every port path
+loses the whole 110 ps. The time left holds the port register's setup or clock-to-output and the wire
+to the pin, so every port register is placed within a few um of its pin, and the only logic between a
+port and its register is the handshake of a ready input.
 
 Floorplan
 ---------
@@ -291,6 +299,18 @@ descriptor macro. Sign-off adds these figures to the power that the macros' Libe
 5.7 mW for a staging macro clocked on both ports every cycle, so the straps over the ring and their
 via arrays are sized for that sum. The clock gates on the macros' read and write clocks keep an idle
 port from drawing clock power.
+
+Spare cells
+-----------
+
+The layout carries combinational spare cells for later metal-only fixes: 25 clusters of 21 gates
+(inverters, buffers, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22 and AOI211 at the drives that the
+design uses), about 1% of the standard cells. The clusters stand on a 5 x 5 grid over the core, each
+on free sites found by query next to its grid point after global placement, and are fixed before
+detailed placement, so the repairs and the legalizer work around them. Every input is tied low
+through the cluster's own tie cells, and every output is open. There are no spare flip-flops, since a
+flop would need a clock and constraints of its own. The integration notes list each cluster's place
+and contents.
 
 Sizing parameter
 ----------------
