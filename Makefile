@@ -477,7 +477,7 @@ x-sim-selftest:
 CI_STEPS := ci-signoff ci-flow ci-early equivalence test-check-placement test-vt-share granule-check \
     scan-sim-ci x-sim scan-sim-selftest x-sim-selftest pin-order-check test-route-overflow test-figures test-spare-cells
 
-.PHONY: ci ci-signoff ci-early granule-check scan-sim-ci pin-order pin-order-check test-route-overflow final-figures \
+.PHONY: ci ci-signoff ci-early granule-check flags-proof scan-sim-ci pin-order pin-order-check test-route-overflow final-figures \
     final-integration-figures
 
 ci:
@@ -499,6 +499,11 @@ test-route-overflow:
 # The elaboration assertion must reject a granule of 16 and accept 32 and 64.
 granule-check:
 	scripts/granule_check.sh $(RTL_LIST) build/checks/granule
+
+# The staging ring's owner at a ring flag, proved from reset on the whole block, with the broken grant order
+# of tests/cases/flags rejected by the same proof.
+flags-proof:
+	scripts/flags_proof.sh $(RTL_LIST) build/checks/flags
 
 # The pin order for the shader-core owner, from the floorplan.
 pin-order: $(BUILD)/floorplan/done
