@@ -161,3 +161,12 @@ with utilization of the core. Each run has its record beside this table.
      - 0 (ECO nets)
      - 0
      - 60.8%; drop 0.57% both rails
+   * - Ring owner at the ring flags of ERROR_INFO
+     - 446322e
+     - property proof from reset (no answer), bounded search to 48 cycles, broken case rejected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
