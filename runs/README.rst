@@ -162,7 +162,7 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 60.8%; drop 0.57% both rails
    * - Ring owner at the ring flags of ERROR_INFO
-     - 446322e
+     - 3a73a38
      - property proof from reset (no answer), bounded search to 48 cycles, broken case rejected
      - 
      - 
