@@ -253,6 +253,8 @@ test-view-read-back: $(BUILD)/views/done
 GRADE := cse_1200mhz
 SIGNOFF_NAMES := $(GRADE) cse
 SIGNOFF_ONLY ?= slack,electrical
+# Jobs of a sign-off run, which reads the layout and changes nothing in it
+SIGNOFF_JOBS ?= 8
 signoff_config = $(if $(filter build/cse,$(BUILD)),signoff/$(1).toml,$(BUILD)/$(1).toml)
 signoff_out = $(BUILD)/signoff$(if $(filter $(GRADE),$(1)),,_$(1))
 $(BUILD)/%.toml: signoff/%.toml
@@ -275,13 +277,13 @@ signoff-views:
 # runs/signoff.csv.
 signoff-run: signoff-run-$(GRADE)
 signoff-run-%: $(if $(filter build/cse,$(BUILD)),,$(BUILD)/%.toml)
-	signoff run $(call signoff_config,$*) -j $(THREADS) --out $(call signoff_out,$*) $(if $(RECORD),--record) \
+	signoff run $(call signoff_config,$*) -j $(SIGNOFF_JOBS) --out $(call signoff_out,$*) $(if $(RECORD),--record) \
 	    > $(call signoff_out,$*).log 2>&1; echo "signoff exit $$?"
 	tail -40 $(call signoff_out,$*).log
 	grep -q "^SIGNOFF PASS" $(call signoff_out,$*).log
 
 signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(BUILD)/$(GRADE).toml)
-	signoff run $(call signoff_config,$(GRADE)) -j $(THREADS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff_timing
+	signoff run $(call signoff_config,$(GRADE)) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff_timing
 
 # DROP MAP
 # Static drop of each rail per layer, at the sign-off's power per instance with the specification's memory

@@ -221,6 +221,58 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_pin_halo -halo_width_y $macro_pin_halo
 
+# PIN CORNERS
+# A bank's read and write buses leave its pin edge at the end that faces the band and turn into it there, and
+# the packing crossbar's cells crowd the band below. Global route overflowed at that corner of bank 10 at 1.1
+# and of bank 4 in the first 1.2 GHz runs, so the cells are kept off a box that straddles the corner.
+set band_middle [expr {($south_top + $north_bottom) / 2}]
+foreach inst [dict values $banks] {
+    set box [$inst getBBox]
+    set pin_x {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set pin_box [$iterm getBBox]
+        lappend pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    }
+    set mean_x [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
+    if {abs($mean_x - [$box xMin]) < abs($mean_x - [$box xMax])} {
+        set edge_x [expr {[$box xMin] / double($dbu)}]
+    } else {
+        set edge_x [expr {[$box xMax] / double($dbu)}]
+    }
+    if {[$box yMin] / double($dbu) > $band_middle} {
+        set corner_y0 [expr {[$box yMin] / double($dbu) - $pin_corner_depth}]
+        set corner_y1 [expr {[$box yMin] / double($dbu)}]
+    } else {
+        set corner_y0 [expr {[$box yMax] / double($dbu)}]
+        set corner_y1 [expr {[$box yMax] / double($dbu) + $pin_corner_depth}]
+    }
+    set x0 [um [expr {$edge_x - $pin_corner_width / 2}]]
+    set x1 [um [expr {$edge_x + $pin_corner_width / 2}]]
+    set y0 [um $corner_y0]
+    set y1 [um $corner_y1]
+
+    # A tap that falls in the box keeps its column, since the legalizer rejects a fixed cell under a blockage.
+    set cuts {}
+    foreach tap [$block getInsts] {
+        if {[[$tap getMaster] getName] ne $tap_master} continue
+        set tap_box [$tap getBBox]
+        if {[$tap_box xMax] <= $x0 || [$tap_box xMin] >= $x1 || [$tap_box yMax] <= $y0 || [$tap_box yMin] >= $y1} continue
+        lappend cuts [list [$tap_box xMin] [$tap_box xMax]]
+    }
+    set from $x0
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cut_x0 cut_x1
+        if {$cut_x0 > $from} {
+            odb::dbBlockage_create $block $from $y0 $cut_x0 $y1
+        }
+        set from [expr {max($from, $cut_x1)}]
+    }
+    if {$from < $x1} {
+        odb::dbBlockage_create $block $from $y0 $x1 $y1
+    }
+}
+
 # PINS
 proc edge_slots {intervals count} {
     # Evenly spread slots over stretches of an edge, given in order

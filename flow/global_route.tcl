@@ -8,7 +8,8 @@ source flow/scenes.tcl
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose \
+    -congestion_iterations $route_congestion_iterations
 
 # REPAIR ON GLOBAL ROUTES
 # Nets that the repairs touch are routed again at the end of the session.
@@ -23,7 +24,8 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 # Hold repair can size a buffer down until it misses the slew limit.
 repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt \
+    -congestion_iterations $route_congestion_iterations
 check_placement -verbose -report_file_name $out_dir/placement.rpt
 
 # ANTENNAS

@@ -82,6 +82,8 @@ set site asap7sc7p5t
 set row_height 0.27
 set macro_halo 1.0
 set macro_pin_halo 2.0               ;# around the memories, whose pin edges take every second M4 track
+set pin_corner_width 3.0            ;# no cells on a box across a bank's pin edge where it meets the band
+set pin_corner_depth 6.0
 set min_tapped_row 14.0             ;# shorter rows beside a macro get no taps
 set channel_density 0.60            ;# registers in a channel between paired banks
 set band_track_use 0.65             ;# M2, M4 and M6 tracks taken by the nets across the band
@@ -149,16 +151,20 @@ set macro_clock_lead 20.0          ;# ps by which the memories' clock runs ahead
 set macro_clock_levels 1
 set port_register_window 30.0       ;# ps, the clocks check's window on ASAP7
 set hold_margin 12.0                ;# ps; the flow's extraction reads FF hold about 7 ps better than sign-off's
-set setup_margin 0.0
+set setup_margin 20.0               ;# ps; two layouts of one RTL at 833 ps ended 14 ps apart in setup at global route
 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-# Share of each layer's tracks held back from global routing, for the cells' pin access on M2 and M3.
-# M4 keeps a little for the memories' pins, and M5 to M7 carry no cell pins; the straps block their
-# own tracks on every layer.
-set layer_adjustments {M2 0.15 M3 0.25 M4 0.05 M5 0 M6 0 M7 0}
+# Share of each layer's tracks held back from global routing, for the cells' pin access on M2 and M3. At
+# 833 ps the repairs put more cells into the band, and global route ended with one to three gcell edges a
+# track over at the banks' pin corners, each beside free tracks, until M3 held back 20% and M4 none (record
+# "Closure of the 1.2 GHz grade"). M5 to M7 carry no cell pins; the straps block their own tracks on every layer.
+set layer_adjustments {M2 0.15 M3 0.20 M4 0 M5 0 M6 0 M7 0}
 set route_end_iteration 64
+# Rounds of rip-up and reroute at global route. The first 1.2 GHz layouts ended the incremental route with one
+# or two gcell edges a track over, each beside free tracks, after the default 50.
+set route_congestion_iterations 100
 
 # FILL
 # A gap takes fillers of its neighbours' Vt.
