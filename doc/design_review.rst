@@ -373,3 +373,89 @@ and found no mismatch; that bench is not part of the repository. The bench cases
      - Accepted, since the leaf stays inside the tree's spread and the worst FF hold (``csr_ack`` to
        ``ack_delayed``, scan in) keeps +10.6 ps in the flow, above the 6 ps margin.
      - ECO stage's timing and clock report; sign-off slack, clocks and electrical of the release run.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The grade's plan (one layout at 833 ps and at 943 ps, at the frozen outline and pins, with the 1.2
+function folded into the RTL and a locked testbench) was read once before the work started, by a
+reader with no part in it who had the requirements, the original plan, the grade's plan and limits
+and the released design's documents and records. The port budgets, the scaled memory power and the
+spare cells held up. The findings below were fixed in the plan before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - A stage added ahead of the ring's allocation keeps save latency within 7 but breaks the ring's
+       fill rule (``rr_ready`` high at 1,952 words against 1,920 in the ``ring`` run), and a stage added
+       to the restore loop without a sixth place gives 2.33 cycles a register. ``cmd_warp`` to
+       ``cmd_ready`` cannot take a cycle, since ``cmd_ready`` is a registered decision checked in every
+       cycle.
+     - serious
+     - Every RTL change is checked against every cycle rule of the specification, not only the
+       latency bounds.
+     - The timing plan (record "Timing plan of the 1.2 GHz grade") closes every class without an RTL
+       change, so every cycle rule stands as at 1.2. The locked testbench passes on the 2.0 RTL: 15
+       of 15 items, throughput 2.0 and 2.0 cycles a register, latencies 6 and 3 (``signoff run
+       --only lock,design,bench`` on 9b1c742, and the release run).
+   * - G2
+     - A failing run of the locked bench listed as pending leaves ``mutants`` and ``gatesim`` unrun,
+       and a list in both ``tb/pending`` and ``signoff/pending`` stops every sign-off run.
+     - serious
+     - No run of the locked bench may stay failing. Timing and figure misses only, in one list,
+       ``signoff/pending``.
+     - No ``tb/pending`` in the repository. Sign-off's ``lock``, ``bench``, ``mutants`` and ``gatesim``
+       on the 2.0 design in the release run.
+   * - G3
+     - ``signoff/cse.toml`` on the 2.0 layout reads the 833 ps constraints, so its ``period_ns`` of
+       0.833 fails the record check against the 0.943 recorded at 1.1.
+     - serious
+     - Both configurations are recorded on the release layout.
+     - Full runs of ``cse_1200mhz`` and ``cse`` with ``--record`` on the release layout, then the
+       release's ``make signoff``.
+   * - G4
+     - ``scan_in`` in ``func`` keeps about 3 ps at 833 ps by the integration model's figures.
+     - minor
+     - Chains start at the south pins, where their first flop is placed by the stitch.
+     - ``scripts/timing_classes.tcl``: ``scan_in`` keeps +60.2 ps on the first implementation's routed
+       database; sign-off slack of the release run.
+   * - G5
+     - CI at 24 minutes does not fall to 20 by dropping the delta proof alone.
+     - minor
+     - The delta proof leaves CI with the 1.2 patches; the spare cell check joins it.
+     - CI time in the README.
+
+Two findings from the reading of what release 1.2 delivered were added to the grade's work:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G6
+     - Two hand-written mutants of ``FLAGS`` (``ring_bank == owner`` left out of the RESERVED_CLASS or
+       the PAYLOAD_LENGTH bit) survive, and that no input sequence shows them rests on reading.
+     - minor
+     - None in the design. A property on the whole block from reset,
+       ``(RESERVED_CLASS or PAYLOAD_LENGTH raised) -> ring_bank == owner``, is to prove it.
+     - Open: ``make flags-proof`` ends without an answer (no proof within 17 minutes, no
+       counterexample in 48 cycles from reset), and rejects a broken case with PAYLOAD_LENGTH two
+       cycles late at cycle 35 (record "Ring owner at the ring flags of ERROR_INFO").
+   * - G7
+     - The ECO stage took a congestion report that the router did not write as no overflow.
+     - minor
+     - The stage reads the overflow from the router's own congestion table after each incremental
+       route and stops on any overflow or on a figure it cannot read.
+     - ``make test-eco-overflow``: 300 gates crowded into one spot stop the stage with the figure, 12
+       gates pass it. On the 1.1 database the crowded delta read overflow 48 and the 1.2 delta 0.

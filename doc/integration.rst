@@ -5,16 +5,17 @@ These notes are for the shader-core owner who places one ``cse`` block beside ea
 file. The behaviour at the ports is in the Interface specification, and the floorplan in the
 Implementation plan.
 
-The block is delivered as release 1.2, an ECO on the routed layout of release 1.1 that adds the
-read-only register ``ERROR_INFO`` at 0x018 (Interface specification, sections Register port and First
-error). Its outline, pins, pin order and LEF abstract are those of 1.1, so a core placed with the 1.1
-abstract takes it unchanged. ``ID`` reads the same on both releases, and 0x018 reads 0 on 1.1.
+The block is delivered as release 2.0, one layout that is signed off with ``core_clk`` at 833 ps (the
+1.2 GHz grade) and at 943 ps (1.06 GHz). It is a new implementation of the 1.2 function, the
+read-only register ``ERROR_INFO`` at 0x018 included (Interface specification, sections Register port
+and First error), at the outline, pin order and pin positions of releases 1.1 and 1.2, so a core placed
+with their abstract takes it unchanged. ``ID`` reads the same on every release. The timing models and
+constraints of mode ``func`` are written at 833 ps, and every figure below is at that period.
 
 Views
 -----
 
-``make signoff`` writes the hand-off views of release 1.2 into ``build/cse_eco/views``, and
-``make views`` those of the 1.1 layout into ``build/cse/views``:
+``make signoff`` and ``make views`` write the hand-off views into ``build/cse/views``:
 
 .. list-table::
    :header-rows: 1
