@@ -475,9 +475,10 @@ x-sim-selftest:
 	    --work-variable X_SIM_WORK --input $(X_SIM_RTL_LIST) --cases tests/cases/xsim $(CHECKS_BUILD)/x-sim-selftest
 
 # CONTINUOUS INTEGRATION
-# The test command. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := ci-signoff ci-flow ci-early equivalence test-check-placement test-vt-share granule-check \
-    scan-sim-ci x-sim scan-sim-selftest x-sim-selftest pin-order-check test-route-overflow test-figures test-spare-cells
+# The test command. Each step runs even when an earlier one failed, and the last line counts them. The checks
+# that read only sources and cases run beside those that build on the flow through placement.
+CI_STEPS := ci-signoff granule-check x-sim-selftest test-vt-share test-route-overflow test-figures \
+    -- ci-flow ci-early equivalence test-check-placement scan-sim-ci x-sim scan-sim-selftest pin-order-check test-spare-cells
 
 .PHONY: ci ci-signoff ci-early granule-check flags-proof scan-sim-ci pin-order pin-order-check test-route-overflow final-figures \
     final-integration-figures

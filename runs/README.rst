@@ -170,3 +170,21 @@ with utilization of the core. Each run has its record beside this table.
      - 
      - 
      - 
+   * - Timing plan of the 1.2 GHz grade
+     - 1d1e9fb
+     - 1.1 layout at 833 ps; first implementation through global route, routed past the gate by hand
+     - -63.3 (1.1 layout); +24.5 (flow), +28.7 (sign-off slack)
+     - 0
+     - +11.0 (FF, flow), +8.6 (FF, sign-off)
+     - 2
+     - 0 (router)
+     - 15,484 um2, 60%
+   * - Closure of the 1.2 GHz grade
+     - 3a5fd72 to 38b7bb7
+     - global route trials; GDS
+     - +31.9 (flow, global route), +38.2 (flow, routed)
+     - 0
+     - +9.9 (FF, flow)
+     - 5 to 0
+     - 0 (router)
+     - 15,735 um2, 61%
