@@ -5,6 +5,16 @@ set ::clock_tree_built 1
 source flow/scenes.tcl
 
 # FILL
+# The blockages at the banks' pin corners only steered the placement. Their rows are filled like the others,
+# so that the wells there stay joined to the taps; the keep-out's blockage stays.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} continue
+    odb::dbBlockage_destroy $blockage
+}
+
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
 filler_placement $fill_cells
 global_connect
