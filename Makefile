@@ -264,7 +264,7 @@ $(BUILD)/%.toml: signoff/%.toml
 # configurations and our own checks on the final layout, each reported in the summary before the target
 # fails. Only SIGNOFF PASS passes: SIGNOFF OPEN is reported as OPEN and fails the target too, since the
 # block is then not signed off.
-CHECK_STEPS = signoff-views $(addprefix signoff-run-,$(SIGNOFF_NAMES)) $(FINAL_CHECKS)
+CHECK_STEPS = signoff-views signoff-runs $(FINAL_CHECKS)
 signoff:
 	@MAKE='$(MAKE)' scripts/run_steps.sh $(BUILD)/signoff_summary.txt $(BUILD)/signoff_logs gds $(CHECK_STEPS)
 
@@ -273,9 +273,14 @@ signoff-views:
 	@test -f $(BUILD)/final/done || { echo "no final stage in $(BUILD)"; exit 1; }
 	$(MAKE) --no-print-directory views
 
-# One whole sign-off run at a time, since a run takes most of the memory. RECORD=1 writes the figures of
-# runs/signoff.csv.
+# RECORD=1 writes the figures of runs/signoff.csv. The two configurations run side by side, which took
+# up to 30 GB of memory together.
 signoff-run: signoff-run-$(GRADE)
+signoff-runs:
+	$(MAKE) --no-print-directory -j 2 -k $(addprefix signoff-run-,$(SIGNOFF_NAMES)) > $(BUILD)/signoff_runs.log 2>&1; \
+	    status=$$?; grep -h -E "^(SIGNOFF|PASS  (goals|record)|FAIL)" $(foreach name,$(SIGNOFF_NAMES),$(call signoff_out,$(name)).log); \
+	    exit $$status
+
 signoff-run-%: $(if $(filter build/cse,$(BUILD)),,$(BUILD)/%.toml)
 	signoff run $(call signoff_config,$*) -j $(SIGNOFF_JOBS) --out $(call signoff_out,$*) $(if $(RECORD),--record) \
 	    > $(call signoff_out,$*).log 2>&1; echo "signoff exit $$?"
@@ -320,7 +325,7 @@ FINAL_CHECKS_DIR = $(BUILD)/final_checks
 FINAL_CHECKS := final-scan-sim final-x-sim final-vt-share final-check-placement final-pin-order final-figures \
     final-integration-figures test-view-read-back test-integration-figures test-final-pin-order final-spare-cells
 
-.PHONY: signoff-views signoff-run final-checks $(FINAL_CHECKS) test-final-pin-order spare-check spare-table test-spare-cells
+.PHONY: signoff-views signoff-run signoff-runs final-checks $(FINAL_CHECKS) test-final-pin-order spare-check spare-table test-spare-cells
 
 final-checks:
 	@MAKE='$(MAKE)' scripts/run_steps.sh $(FINAL_CHECKS_DIR)/summary.txt $(FINAL_CHECKS_DIR)/logs $(FINAL_CHECKS)
