@@ -167,7 +167,7 @@ Setup is read from the SS model with M at SS.
 
 .. figures: ports begin
 
-Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -182,54 +182,54 @@ Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`
      - headroom (ps)
    * - west
      - input
-     - ``rr_data[343]``
-     - 78.3
+     - ``rr_data[22]``
+     - 87.0
      - 375.0
-     - 943 - 28 - 375 = 540.0
-     - 312.1
-     - 227.9
+     - 833 - 28 - 375 = 430.0
+     - 317.8
+     - 112.2
    * - west
      - output
-     - ``wb_data[493]``
-     - 537.3
+     - ``wb_index[0]``
+     - 483.8
      - 375.0
-     - 943 - 28 - 375 = 540.0
-     - 303.5
-     - 236.5
+     - 833 - 28 - 375 = 430.0
+     - 253.0
+     - 177.0
    * - east
      - input
-     - ``rs_data[348]``
-     - 40.2
+     - ``sv_credit``
+     - 50.7
      - 470.0
-     - 943 - 28 - 470 = 445.0
-     - 274.0
-     - 171.0
+     - 833 - 28 - 470 = 335.0
+     - 281.5
+     - 53.5
    * - east
      - output
-     - ``sv_data[203]``
-     - 565.7
+     - ``sv_data[219]``
+     - 472.3
      - 470.0
-     - 943 - 28 - 470 = 445.0
-     - 331.9
-     - 113.1
+     - 833 - 28 - 470 = 335.0
+     - 241.5
+     - 93.5
    * - south
      - input
-     - ``scan_in[4]``
-     - 58.3
+     - ``csr_wdata[5]``
+     - 61.0
      - 510.0
-     - 943 - 28 - 510 = 405.0
-     - 292.1
-     - 112.9
+     - 833 - 28 - 510 = 295.0
+     - 291.8
+     - 3.2
    * - south
      - output
-     - ``scan_out[9]``
-     - 480.2
+     - ``cmd_ready``
+     - 428.4
      - 510.0
-     - 943 - 28 - 510 = 405.0
-     - 246.4
-     - 158.6
+     - 833 - 28 - 510 = 295.0
+     - 197.6
+     - 97.4
 
-Model: ``cse_SS.lib``. Mean clock arrival at SS: 233.8 ps.
+Model: ``cse_SS.lib``. Mean clock arrival at SS: 230.8 ps.
 
 .. figures: ports end
 
@@ -239,7 +239,7 @@ least the hold uncertainty less the external minimum delay.
 
 .. figures: hold begin
 
-Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -254,54 +254,54 @@ Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`
      - headroom (ps)
    * - west
      - input
-     - ``rr_data[405]``
-     - 105.9
+     - ``rr_index[5]``
+     - 105.6
      - 0.0
      - at most 0 - 8 = -8.0
-     - -37.6
-     - 29.6
+     - -36.3
+     - 28.3
    * - west
      - output
-     - ``wb_data[200]``
-     - 199.2
+     - ``wb_data[315]``
+     - 197.5
      - 0.0
      - at least 8 - 0 = 8.0
-     - 55.7
-     - 47.7
+     - 55.6
+     - 47.6
    * - east
      - input
-     - ``rs_data[66]``
-     - 102.2
+     - ``rs_data[216]``
+     - 100.4
      - 0.0
      - at most 0 - 8 = -8.0
-     - -41.3
-     - 33.3
+     - -41.5
+     - 33.5
    * - east
      - output
-     - ``sv_addr[0]``
-     - 213.1
+     - ``sv_addr[5]``
+     - 204.7
      - 0.0
      - at least 8 - 0 = 8.0
-     - 69.6
-     - 61.6
+     - 62.8
+     - 54.8
    * - south
      - input
-     - ``scan_in[4]``
-     - 99.5
+     - ``csr_wdata[13]``
+     - 104.7
      - 0.0
      - at most 0 - 8 = -8.0
-     - -44.0
-     - 36.0
+     - -37.2
+     - 29.2
    * - south
      - output
-     - ``scan_out[14]``
-     - 192.7
+     - ``scan_out[7]``
+     - 197.0
      - 0.0
      - at least 8 - 0 = 8.0
-     - 49.2
-     - 41.2
+     - 55.1
+     - 47.1
 
-Model: ``cse_FF.lib``. Mean clock arrival at FF: 143.5 ps.
+Model: ``cse_FF.lib``. Mean clock arrival at FF: 141.9 ps.
 
 .. figures: hold end
 
@@ -320,7 +320,7 @@ the latest less the earliest arrival, each taken midway between its early and la
 
 .. figures: clock begin
 
-Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -336,35 +336,35 @@ Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`
      - spread (ps)
      - model min period (ps)
    * - SS
-     - 209.8
-     - 296.5
-     - 233.7
-     - 233.8
-     - 2773
-     - 222.9
-     - 250.0
-     - 27.1
-     - 896.3
+     - 205.5
+     - 287.5
+     - 230.7
+     - 230.8
+     - 2765
+     - 218.3
+     - 248.5
+     - 30.2
+     - 792.7
    * - TT
-     - 157.7
-     - 218.6
-     - 175.7
-     - 175.7
-     - 2773
-     - 167.5
-     - 188.1
-     - 20.6
-     - 639.1
+     - 155.1
+     - 214.7
+     - 173.4
+     - 173.4
+     - 2765
+     - 164.2
+     - 184.5
+     - 20.3
+     - 574.2
    * - FF
-     - 128.5
-     - 175.6
-     - 143.5
-     - 143.5
-     - 2773
-     - 136.2
-     - 154.1
-     - 17.9
-     - 502.1
+     - 127.1
+     - 175.5
+     - 141.9
+     - 141.9
+     - 2765
+     - 135.1
+     - 149.8
+     - 14.7
+     - 458.2
 
 By edge, earliest to latest arrival at the port registers (count):
 
@@ -376,17 +376,17 @@ By edge, earliest to latest arrival at the port registers (count):
      - east
      - south
    * - SS
-     - 224.6 to 247.8 (1054)
-     - 225.3 to 250.0 (1583)
-     - 222.9 to 240.6 (136)
+     - 221.4 to 243.8 (1052)
+     - 218.3 to 248.5 (1583)
+     - 220.9 to 243.6 (130)
    * - TT
-     - 169.0 to 186.0 (1054)
-     - 169.3 to 188.1 (1583)
-     - 167.5 to 181.0 (136)
+     - 166.7 to 182.4 (1052)
+     - 164.2 to 184.5 (1583)
+     - 166.2 to 182.5 (130)
    * - FF
-     - 136.8 to 151.7 (1054)
-     - 137.2 to 154.1 (1583)
-     - 136.2 to 148.9 (136)
+     - 136.6 to 149.6 (1052)
+     - 135.1 to 149.4 (1583)
+     - 135.5 to 149.8 (130)
 
 .. figures: clock end
 
@@ -407,7 +407,7 @@ changed, so the core's landing points stand.
 
 .. figures: supply begin
 
-Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -460,21 +460,21 @@ Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`
      - power (mW)
      - worst at
    * - VDD
-     - 4.02
-     - 0.57
+     - 3.81
+     - 0.54
      - 2 %
-     - 1.43
+     - 1.46
      - 0.7
-     - 87.9
-     - clkbuf_4_6__f_core_clk (72.252, 46.17)
+     - 100.0
+     - gen_bank[5].u_bank.u_sram.u_macro (110.884, 167.04)
    * - VSS
-     - 4.01
-     - 0.57
+     - 4.38
+     - 0.63
      - 2 %
-     - 1.43
+     - 1.37
      - 0
-     - 87.9
-     - clkbuf_leaf_9_core_clk (52.92, 72.36)
+     - 100.0
+     - gen_bank[2].u_bank.u_sram.u_macro (46.128, 167.04)
 
 .. figures: supply end
 
@@ -486,7 +486,7 @@ abstract:
 
 .. figures: pins begin
 
-Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +545,7 @@ Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`
 
 .. figures: keepout begin
 
-Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 - Die 157.248 x 186.57 um; OVERLAP outline (0 0 157.248 166.57), (0 166.57 137.248 186.57).
 - Keep-out 20 x 20 um at the northeast corner.
@@ -562,9 +562,9 @@ chain with an odd count of inversions delivers its pattern inverted.
 
 .. figures: scan begin
 
-Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
-16 chains hold 13292 flops, 829 to 844 a chain. The parity of the inversions along each chain:
+16 chains hold 13292 flops, 830 to 831 a chain. The parity of the inversions along each chain:
 
 .. list-table::
    :header-rows: 1
@@ -573,53 +573,53 @@ Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`
      - flops
      - inversions
    * - 0
-     - 829
-     - odd
+     - 830
+     - even
    * - 1
-     - 830
-     - even
+     - 831
+     - odd
    * - 2
-     - 830
-     - even
+     - 831
+     - odd
    * - 3
-     - 830
-     - even
+     - 831
+     - odd
    * - 4
      - 830
      - even
    * - 5
-     - 830
-     - even
-   * - 6
-     - 830
-     - even
-   * - 7
-     - 830
-     - even
-   * - 8
-     - 829
+     - 831
      - odd
+   * - 6
+     - 831
+     - odd
+   * - 7
+     - 831
+     - odd
+   * - 8
+     - 830
+     - even
    * - 9
-     - 830
-     - even
+     - 831
+     - odd
    * - 10
-     - 844
-     - even
+     - 831
+     - odd
    * - 11
-     - 830
-     - even
+     - 831
+     - odd
    * - 12
      - 830
      - even
    * - 13
-     - 830
-     - even
+     - 831
+     - odd
    * - 14
-     - 830
-     - even
+     - 831
+     - odd
    * - 15
-     - 830
-     - even
+     - 831
+     - odd
 
 .. figures: scan end
 
@@ -802,7 +802,7 @@ carry them:
 
 .. figures: views begin
 
-Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 - cse_SS.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_SS.lib note: Early times stand in the groups with an sdf_cond.
@@ -810,8 +810,8 @@ Computed from ``build/cse_eco`` and the sign-off run in ``build/cse_eco/signoff`
 - cse_TT.lib note: Early times stand in the groups with an sdf_cond.
 - cse_FF.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_FF.lib note: Early times stand in the groups with an sdf_cond.
-- README.txt: mean clock arrival of func SS 233.8 ps (reference -0.0 ps), TT 175.7 ps (reference -0.4 ps), FF 143.5 ps (reference -0.6 ps)
-- reference pin of the budgets: ``u_pack_xbar.crossbar_data[288]$_DFF_P_/CLK``
+- README.txt: mean clock arrival of func SS 230.8 ps (reference -0.0 ps), TT 173.4 ps (reference -0.3 ps), FF 141.9 ps (reference -0.9 ps)
+- reference pin of the budgets: ``gen_bank[12].u_bank.read_data[12]$_DFF_P_/CLK``
 - case analysis: ``scan_en`` = 0
 
 .. figures: views end
