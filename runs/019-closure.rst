@@ -53,10 +53,16 @@ in ps. Overflow is the global route's, after the repairs, in tracks over the adj
      - M3 20% and M4 none: 0 tracks, +31.9 and +12.2
    * - release flow
      - 38b7bb7
-     - +31.9 (global route)
-     - +12.2
+     - +31.9 (global route), +38.2 (routed)
+     - +12.2, +9.9
      - 0
-     - to GDS, below
+     - router 0 violations; sign-off failed only ``lvs`` (below)
+   * - the pin-corner boxes filled
+     - 57d8c28
+     - +38.2
+     - +9.9
+     - 0
+     - sign-off +40.5 ps and +9.6 ps, SIGNOFF PASS for both configurations (record "Release 2.0")
 
 Global route
 ------------
@@ -118,6 +124,18 @@ with the register port's 32-bit event counters (``u_regs.saves``, ``registers_sa
 repair stages aimed at 0 ps, so they stopped as soon as a path met. They now aim at 20 ps, the spread
 between those two layouts of one RTL. Global route then ends at +31.9 ps, and its repair adds 772
 setup buffers and 2,447 hold buffers, against 2,318 hold buffers in the first implementation.
+
+Wells
+-----
+
+The first full sign-off run of the release flow failed ``lvs`` alone::
+
+    FAIL  lvs          6 of 7 items passed, 682 s
+            fail wells: 32 n-wells reach no tap (fill every row): 41.931,150.39 um, ...
+
+The fill left the pin-corner boxes empty, so the row pieces between two boxes lost their wells' joins
+to the taps. The final stage now takes the boxes off before the fill, since they only steer the
+placement, and ``signoff run --only lvs`` on that layout passed (0 n-wells without a tap).
 
 Failed or unchecked
 -------------------

@@ -188,3 +188,12 @@ with utilization of the core. Each run has its record beside this table.
      - 5 to 0
      - 0 (router)
      - 15,735 um2, 61%
+   * - Release 2.0
+     - 57d8c28
+     - GDS, views, sign-off of cse_1200mhz and cse with --record (SIGNOFF PASS), own checks
+     - +40.5 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0
+     - 15,735 um2, 61.1%; drop 0.63% (1.2 GHz)
