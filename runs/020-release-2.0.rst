@@ -64,3 +64,32 @@ fell under 2.5 GB, and was run again alone beside the other.
 CI (``.ci/run``) on a clean clone of 7fe6374 with an empty HOME passed 15 of 15 steps in 23.5 minutes
 in its two lanes, with two sign-off runs on the same machine. The commits after 7fe6374 change only
 documents and records.
+
+Release run
+-----------
+
+``make signoff`` from a clean clone of 57d8c28, with an empty HOME and only the installed tools, took
+85 minutes (flow 17, views 4, the two sign-off runs side by side 53, own checks 6). Its final DEF
+equals that of the record runs byte for byte, and both runs matched the recorded figures:
+
+.. code-block:: text
+
+   PASS gds (1007 s)
+   PASS signoff-views (229 s)
+   PASS signoff-runs (3166 s)
+   PASS final-scan-sim (11 s)
+   PASS final-x-sim (8 s)
+   PASS final-vt-share (1 s)
+   PASS final-check-placement (210 s)
+   PASS final-pin-order (2 s)
+   PASS final-figures (52 s)
+   PASS final-integration-figures (77 s)
+   PASS test-view-read-back (41 s)
+   PASS test-integration-figures (1 s)
+   PASS test-final-pin-order (4 s)
+   PASS final-spare-cells (8 s)
+   14 passed, 0 failed or open
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cse_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -16,9 +16,9 @@ Release 2.0 is signed off at both grades. Full sign-off runs of `cse_1200mhz` an
 **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable, since
 they wrote the record), and every own check on that layout passed.
 
-A `make signoff` from a clean checkout of the release commit was started after the record runs and
-had not ended when these figures were written, so the release run that the grade asks for is not yet
-on record.
+`make signoff` from a clean clone of 57d8c28, with an empty HOME and only the installed tools, ended
+in SIGNOFF PASS for both configurations with the recorded figures matched (record 19 of 19 each), and
+its final DEF equals that of the record runs byte for byte (record "Release 2.0").
 
 ## Targets and results
 
@@ -122,8 +122,32 @@ rebuilds 1.2 (the 1.1 flow and the ECO, signed off as `cse_eco`), and `make sign
 later rebuilds 2.0. The lock of 2.0 differs from that of 1.2, so 1.2 rebuilds only in a clone of its
 own.
 
-The record "Release 2.0" gives the record runs' verdicts and figures and the own checks on the same
-build.
+Release 2.0 is commit 57d8c28. A clean clone of it, with an empty HOME and only the installed tools,
+ran `make signoff` in 85 minutes (flow at four threads, the two sign-off runs side by side at eight
+jobs each):
+
+```
+PASS gds (1007 s)
+PASS signoff-views (229 s)
+PASS signoff-runs (3166 s)
+PASS final-scan-sim (11 s)
+PASS final-x-sim (8 s)
+PASS final-vt-share (1 s)
+PASS final-check-placement (210 s)
+PASS final-pin-order (2 s)
+PASS final-figures (52 s)
+PASS final-integration-figures (77 s)
+PASS test-view-read-back (41 s)
+PASS test-integration-figures (1 s)
+PASS test-final-pin-order (4 s)
+PASS final-spare-cells (8 s)
+14 passed, 0 failed or open
+SIGNOFF PASS cse_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+Both runs' goals passed 8 of 8 and record 19 of 19. The record "Release 2.0" gives the record runs'
+figures. The commits after 57d8c28 change only documents and records.
 
 ## Use
 
