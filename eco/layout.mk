@@ -4,10 +4,11 @@ include tools/eco.mk
 # folder of its own: make eco-layout ECO_DELTA=FILE.
 ECO_OUT = $(ECO_BUILD)/final
 ECO_DELTA ?=
+ECO_HOOKS := tools/eco_hooks.tcl
 
 .PHONY: eco-layout eco-gds eco-picture test-eco-overflow
 
-INPUTS_eco_layout = tools/tools.mk eco/layout.tcl flow/settings.tcl $(SDC_FILES) $(SCENE_FILES) $(ECO_DELTA) \
+INPUTS_eco_layout = tools/tools.mk $(ECO_HOOKS) eco/layout.tcl flow/settings.tcl $(SDC_FILES) $(SCENE_FILES) $(ECO_DELTA) \
     $(ECO_START)/final/cse.odb
 $(ECO_OUT)/inputs.sha: $(ECO_START)/final/done FORCE
 	@test -f "$(ECO_DELTA)" || { echo "ECO_DELTA names no delta file: '$(ECO_DELTA)'"; exit 1; }
@@ -16,8 +17,8 @@ $(ECO_OUT)/inputs.sha: $(ECO_START)/final/done FORCE
 
 eco-layout: $(ECO_OUT)/done
 $(ECO_OUT)/done: $(ECO_OUT)/inputs.sha
-	STAGE_IN=$(ECO_START)/final STAGE_OUT=$(@D) DELTA_FILE=$(ECO_DELTA) $(call layout,eco/layout.tcl) > $(@D)/log 2>&1 \
-	    || { tail -20 $(@D)/log; exit 1; }
+	STAGE_IN=$(ECO_START)/final STAGE_OUT=$(@D) DELTA_FILE=$(ECO_DELTA) ECO_HOOKS=$(ECO_HOOKS) \
+	    $(call layout,eco/layout.tcl) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	$(call VT_SHARE,$(@D))
 	ln -sfn ../$(notdir $(ECO_START))/floorplan $(ECO_BUILD)/floorplan
 	grep -h -E "^(eco_|router_violations|wiring_faults)" $(@D)/summary.txt
@@ -41,4 +42,4 @@ $(ECO_OUT)/cse_eco.png: $(ECO_OUT)/done eco/picture.tcl
 
 # The ECO stage must stop with the overflow figure on a delta crowded into one spot and pass a small one.
 test-eco-overflow: $(ECO_START)/final/done scripts/test_eco_overflow.sh
-	LAYOUT='$(call layout,eco/layout.tcl)' scripts/test_eco_overflow.sh $(ECO_START)/final $(ECO_BUILD)/overflow_tests
+	ECO_HOOKS=$(ECO_HOOKS) LAYOUT='$(call layout,eco/layout.tcl)' scripts/test_eco_overflow.sh $(ECO_START)/final $(ECO_BUILD)/overflow_tests

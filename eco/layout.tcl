@@ -6,6 +6,7 @@ source flow/scenes.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(DELTA_FILE)
+source $::env(ECO_HOOKS)
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # NAMES
@@ -421,16 +422,16 @@ proc route_nets {nets route} {
 
     # OVERFLOW GATE
     # The incremental route can end with overflow and no error, and its congestion report is written only where
-    # an edge is over. The figure is read from the Total row of its final congestion table (max H, max V, total),
-    # and a route without that row stops the stage.
+    # an edge is over. The figure is read from the router's final congestion table (max H, max V, total), and a
+    # route without that figure stops the stage.
     file delete -force $out_dir/congestion.rpt
     utl::teeStringBegin
     set route_failed [catch {global_route -end_incremental -verbose -congestion_report_file $out_dir/congestion.rpt} \
         route_message]
     set route_log [utl::teeStringEnd]
-    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log]
+    set totals [eco_route_overflow $route_log]
     if {[llength $totals]} {
-        lassign [lrange $totals end-2 end] horizontal vertical overflow
+        lassign $totals horizontal vertical overflow
         set figure "$route $overflow (max H $horizontal, max V $vertical)"
     } else {
         set overflow ""
@@ -456,13 +457,14 @@ proc route_nets {nets route} {
     set options [list -output_drc $out_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -droute_end_iter $route_end_iteration -verbose 1]
     if {[catch {detailed_route {*}$options} message]} {
-        # A pin without access (DRT-1231) can stop the router on a net that the change did not touch. Those nets
-        # lose their wires too, and the route runs once more.
-        if {![string match "*DRT-1231*" $message]} {
+        # A pin without access can stop the router on a net that the change did not touch. Those nets lose their
+        # wires too, and the route runs once more.
+        set words [eco_unreachable_pin_words $message]
+        if {![llength $words]} {
             error $message
         }
         set stuck {}
-        foreach word [regexp -all -inline {[^\s',:;()]+} $message] {
+        foreach word $words {
             set net [$block findNet $word]
             if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> name pin]} {
                 set inst [$block findInst $name]
@@ -477,7 +479,7 @@ proc route_nets {nets route} {
         if {![llength $stuck]} {
             error $message
         }
-        puts "ECO: DRT-1231 names [llength $stuck] nets ([lmap net $stuck { $net getName }]), routed again"
+        puts "ECO: pins without access on [llength $stuck] nets ([lmap net $stuck { $net getName }]), routed again"
         foreach net $stuck {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]

@@ -127,9 +127,9 @@ carry the band's horizontal buses and its crossings.
      - 4.72 (0.67%)
      - 5.28 (0.75%)
 
-The M8 straps carry no signal, so they went to the layer's largest width (2.0 um, PDN-0107 refused
-3.2) and the pitch that puts about four of each rail across a staging memory. The core M5 pairs at
-2.7 um halve the rails' runs everywhere, and ``macro_m7_m5_5`` shows that without them the clock
+The M8 straps carry no signal, so they went to the layer's largest width (2.0 um, the grid generator
+refused 3.2) and the pitch that puts about four of each rail across a staging memory. The core M5 pairs
+at 2.7 um halve the rails' runs everywhere, and ``macro_m7_m5_5`` shows that without them the clock
 buffer's row end alone is still at 9.7 mV. The memories' M7 goes only over the memories, where no
 signal of the band runs, rather than doubling M7 across the band (``m7_core_5``: M7 every 5.4 um on
 ``macro_m5``, 4.64 mV (0.66%) on VSS and 4.56 mV (0.65%) on VDD, for twice the band's M7 tracks).

@@ -68,10 +68,9 @@ Global route
 ------------
 
 The first implementation stopped at the overflow gate with two gcell edges a track over at the lower
-end of bank 4's pin edge, where the bank's read and write buses turn into the band. The router's own
-line was::
-
-    [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+end of bank 4's pin edge, where the bank's read and write buses turn into the band. The router reported
+two gcell edges over their adjusted capacity by two tracks in all, and free tracks on every one of
+them.
 
 With the spare cells the count rose to five, four of them at the same corner. The same corner of bank
 10 had held a track over at 1.1, so the floorplan now keeps cells off a 3 x 6 um box across each bank's
