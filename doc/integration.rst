@@ -159,11 +159,15 @@ driver gives at the pins. The budgets count from the mean clock arrival at the r
 from the pin, so the model's figures are moved by M before they are compared. With the period T, the
 setup uncertainty U and the edge's external delay B from the constraints:
 
-- an input may take T - U - B, and takes S + M, where S is the model's setup time;
+- an input may take T - U - B, and takes S + M, where S is the model's setup time with its own sign;
 - an output may take T - U - B, and takes D - M, where D is the model's clock-to-output;
 - the headroom is what the port may take less what it takes.
 
-Setup is read from the SS model with M at SS.
+Setup is read from the SS model with M at SS. S is negative where the path from the pin to its
+register is shorter than the clock's path to that register, as on most short input paths. The timer's
+path report prints a setup time as the change that it makes to the required time, so with its sign
+reversed. We therefore take S as the clock pin's time less the required time, and the worst port of an
+edge is the one with the largest S.
 
 .. figures: ports begin
 
@@ -182,12 +186,12 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - headroom (ps)
    * - west
      - input
-     - ``rr_data[22]``
-     - 87.0
+     - ``wb_ready``
+     - 139.8
      - 375.0
      - 833 - 28 - 375 = 430.0
-     - 317.8
-     - 112.2
+     - 370.5
+     - 59.5
    * - west
      - output
      - ``wb_index[0]``
@@ -198,12 +202,12 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - 177.0
    * - east
      - input
-     - ``sv_credit``
-     - 50.7
+     - ``rs_valid``
+     - 27.2
      - 470.0
      - 833 - 28 - 470 = 335.0
-     - 281.5
-     - 53.5
+     - 257.9
+     - 77.1
    * - east
      - output
      - ``sv_data[219]``
@@ -214,12 +218,12 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - 93.5
    * - south
      - input
-     - ``csr_wdata[5]``
-     - 61.0
+     - ``cmd_warp[3]``
+     - 2.0
      - 510.0
      - 833 - 28 - 510 = 295.0
-     - 291.8
-     - 3.2
+     - 232.8
+     - 62.2
    * - south
      - output
      - ``cmd_ready``
@@ -232,6 +236,85 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
 Model: ``cse_SS.lib``. Mean clock arrival at SS: 230.8 ps.
 
 .. figures: ports end
+
+A flat timing session of the release layout at SS, with the sign-off run's extracted parasitics and
+the 833 ps constraints, finds the same worst input on each edge: ``wb_ready`` +40.0 ps, ``rs_valid``
++58.9 ps and ``cmd_warp[3]`` +43.6 ps (record "Input setup sign in the integration figures"). Those
+slacks are 18 to 20 ps below the headroom above, because the constraints count the budgets from the
+late clock arrival at their reference register (248.9 ps in that session) rather than from M. The
+west inputs' path from ``wb_ready`` is also the block's worst setup path at sign-off (+40.5 ps).
+
+Input headroom of earlier releases
+++++++++++++++++++++++++++++++++++
+
+Releases 1.0 to 2.0 read the setup time with its sign reversed. Each input row of their tables
+therefore named the port with the most negative setup, which is the best one of its edge, and gave its
+figure as a positive setup. The input rows' worst port, model, takes and headroom were wrong in each
+release, and with them the README's input headroom. The output rows and the hold table were right. The
+figures that each release's own SS model gives, at its period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release (period)
+     - edge
+     - stated: port, headroom (ps)
+     - from the model: port, setup, headroom (ps)
+   * - 1.0 (943 ps)
+     - west
+     - ``rr_index[5]``, 225.9
+     - ``wb_ready``, 133.1, 179.0
+   * - 
+     - east
+     - ``rs_data[0]``, 175.3
+     - ``rs_valid``, 88.3, 128.8
+   * - 
+     - south
+     - ``csr_wdata[16]``, 106.8
+     - ``cmd_warp[4]``, 36.6, 140.5
+   * - 1.1 (943 ps)
+     - west
+     - ``rr_data[343]``, 227.9
+     - ``wb_ready``, 211.7, 94.5
+   * - 
+     - east
+     - ``rs_data[348]``, 171.0
+     - ``rs_data[18]``, 99.1, 112.1
+   * - 
+     - south
+     - ``scan_in[4]``, 113.5
+     - ``cmd_warp[4]``, 75.1, 96.1
+   * - 1.2 (943 ps)
+     - west
+     - ``rr_data[343]``, 227.9
+     - ``wb_ready``, 211.7, 94.5
+   * - 
+     - east
+     - ``rs_data[348]``, 171.0
+     - ``rs_data[18]``, 99.1, 112.1
+   * - 
+     - south
+     - ``scan_in[4]``, 112.9
+     - ``cmd_warp[4]``, 78.1, 93.1
+   * - 2.0 (833 ps)
+     - west
+     - ``rr_data[22]``, 112.2
+     - ``wb_ready``, 139.8, 59.5
+   * - 
+     - east
+     - ``sv_credit``, 53.5
+     - ``rs_valid``, 27.2, 77.1
+   * - 
+     - south
+     - ``csr_wdata[5]``, 3.2
+     - ``cmd_warp[3]``, 2.0, 62.2
+
+The west inputs had less headroom than stated in every release, by 47 ps at 1.0, 133 ps at 1.1 and
+1.2 and 53 ps at 2.0. The south inputs of 2.0 had 62.2 ps, not 3.2 ps. Every corrected figure is
+positive, so no release missed its input budgets in its model. The 1.1 and 1.2 figures come from
+their kept SS models and final databases. The views of 1.0 are no longer kept, so its SS model was
+written again from the 1.0 final database with the views' model step. Read with the reversed sign,
+each of the four models gives its release's stated table exactly.
 
 Hold is read from the FF model with M at FF. An input's hold time less M must stay at or below the
 external minimum delay less the hold uncertainty. An output's minimum clock-to-output less M must be at

@@ -288,6 +288,25 @@ def port_bits(name):
 
 
 # TIMING REPORTS
+# The report prints what the check adds to the required time, so a setup time stands there with its sign
+# reversed and a hold time with its own. Both are taken from the move of the required time away from the
+# clock pin, and the printed figure must agree with that move.
+MODEL_CHECK = re.compile(r'^\s+(-?[\d.]+) [v^] u_cse/core_clk \(cse\)\n'
+                         r'\s*(-?[\d.]+)\s+(-?[\d.]+)\s+library (setup|hold) time\n', re.M)
+
+
+def library_check(body, delay, where):
+    check = MODEL_CHECK.search(body)
+    kind = 'setup' if delay == 'max' else 'hold'
+    if not check or check.group(4) != kind:
+        raise FigureError(f'{where}: no library {kind} time after the clock pin')
+    clock, printed, required = (number(text, where) for text in check.group(1, 2, 3))
+    if abs(required - clock - printed) > 0.002:
+        raise FigureError(f'{where}: library {kind} time {printed:+.3f} does not move the required time '
+                          f'from {clock:.3f} to {required:.3f}')
+    return clock - required if kind == 'setup' else required - clock
+
+
 def read_model_report(path, ports):
     text = read(path)
     if not text.rstrip().endswith('== end'):
@@ -304,10 +323,7 @@ def read_model_report(path, ports):
         if 'No paths found' in body or '(Path is unconstrained)' in body:
             value = None
         elif ports[name] == 'INPUT':
-            check = re.search(r'^\s*(-?[\d.]+)\s+\S+\s+library (setup|hold) time', body, re.M)
-            if not check:
-                raise FigureError(f'{where}: no library setup or hold time')
-            value = number(check.group(1), where)
+            value = library_check(body, delay, where)
         else:
             arc = re.search(r'^\s*(-?[\d.]+)\s+-?[\d.]+\s+[v^]\s+u_cse/' + re.escape(name) + r' \(', body, re.M)
             if not arc:
