@@ -27,27 +27,35 @@ build_model proof || { echo "FAIL model of the design, see $work/model_proof.log
 build_model broken tests/cases/flags/cse_expand_xbar.sv || { echo "FAIL model of the broken case"; exit 1; }
 grep -h "flags_model:" "$work/model_proof.log"
 
-# PROOF AND BROKEN CASE
+# PROOF, BROKEN CASE AND COVERS
 cd "$work"
-rm -rf sby_proof sby_broken
-for task in proof broken; do
+tasks="proof broken cover"
+for task in $tasks; do
+    rm -rf "sby_$task"
     ( start=$(date +%s)
       timeout "$limit" sby -f -d "sby_$task" "$root/tests/formal/flags.sby" "$task" > "sby_$task.log" 2>&1
       echo "$? $(( $(date +%s) - start ))" > "sby_$task.exit" ) &
 done
 wait
 
-for task in proof broken; do
+for task in $tasks; do
     read -r code seconds < "sby_$task.exit"
     result=$(awk '{print $1}' "sby_$task/status" 2>/dev/null)
     echo "$task: ${result:-NONE} (exit $code) in $seconds s"
 done
 
-# Only a complete proof passes, and the broken case must give a counterexample.
+# A net without a driver would be made free by the prover and could hide a register that never loads.
+for task in proof broken; do
+    grep -q 'Found and reported 0 problems' "sby_$task/model/design_prep.log" 2>/dev/null \
+        || { echo "FAIL the $task model has nets without a driver, see sby_$task/model/design_prep.log"; status=1; }
+done
+
+# Only a complete proof passes, the broken case must give a counterexample, and every cover must be reached.
 grep -q '^PASS' sby_proof/status 2>/dev/null || { echo "FAIL the proof is not complete"; tail -5 sby_proof.log; status=1; }
-# The bounded search's trace is not converted, because the witness converter stops on the model's
-# free inputs, so its own summary line is read in place of the task's status.
-grep -q 'engine_0 (abc bmc3) returned FAIL' sby_broken.log || { echo "FAIL the broken case was not rejected"; tail -5 sby_broken.log; status=1; }
-grep -h 'Assert failed\|asserted in frame\|was asserted' sby_broken.log | tail -1
+grep -h 'induction: .*Temporal induction successful' sby_proof.log | tail -1
+grep -q '^FAIL' sby_broken/status 2>/dev/null || { echo "FAIL the broken case was not rejected"; tail -5 sby_broken.log; status=1; }
+grep -h 'failed assertion' sby_broken.log | tail -1
+grep -q '^PASS' sby_cover/status 2>/dev/null || { echo "FAIL a cover was not reached"; grep -h 'unreached' -A4 sby_cover.log; status=1; }
+grep -h 'reached cover statement' sby_cover.log | sed 's/ at .* step / step /'
 [ $status -eq 0 ] && echo "flags proof: PASS"
 exit $status

@@ -18,6 +18,8 @@ run(f"read_slang --top {top} " + " ".join(sources))
 run(f"hierarchy -top {top}")
 run("proc")
 run("flatten")
+# Arrays become plain registers here, so that the ones behind a clock gate are moved below with the rest.
+run("memory -nordff")
 run("opt_clean")
 
 module = design.top_module()
@@ -91,7 +93,7 @@ for cell in list(module.cells_.values()):
 
 for gate in gates:
     module.remove(gate)
-print(f"flags_model: {len(gates)} clock gates, {moved} registers moved to the core clock")
+ys.log(f"flags_model: {len(gates)} clock gates, {moved} registers moved to the core clock\n")
 
 # CHECKS
 # Only the harness's own checks stay. The elaboration assertion of the top level would be a second
