@@ -1,5 +1,5 @@
 include = "signoff/cse.limits.toml"
-design = "design.json"
+design = "design_1060mhz.json"
 
 [vars]
 layout = "build/cse/final"           # -D layout=FOLDER judges another stage's DEF
@@ -11,7 +11,7 @@ gds = "$layout/cse.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cse_func.sdc"]
+sdc = ["constraints/cse_func_1060mhz.sdc"]
 
 [[mode]]
 name = "shift"
