@@ -2,13 +2,15 @@ include tools/tools.mk
 
 DESIGN := cse
 BUILD ?= build/$(DESIGN)
-# A functional ECO starts from the routed database of the base build and has no flow stages of its own.
+# A functional ECO and the metal-only ECO of release 2.1 start from the routed database of the base build and
+# have no flow stages of their own.
 ECO_START := build/$(DESIGN)
 ECO_BUILD := build/$(DESIGN)_eco
-BASE_FLOW := $(if $(filter $(ECO_BUILD),$(BUILD)),,yes)
+METAL_BUILD := build/$(DESIGN)_metal
+BASE_FLOW := $(if $(filter $(ECO_BUILD) $(METAL_BUILD),$(BUILD)),,yes)
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(foreach file,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(RTL_LIST)),$(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := constraints/cse_common.sdc constraints/cse_func.sdc constraints/cse_shift.sdc
 LIBERTY = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_libs]' | tclsh)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 STAMP := scripts/stamp.sh
@@ -247,26 +249,42 @@ test-view-read-back: $(BUILD)/views/done
 	MAKE='$(MAKE)' KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' scripts/test_view_read_back.sh $(BUILD)/views $(BUILD)/view_tests
 
 # SIGNOFF
-# Both configurations judge the one layout: cse_1200mhz with the 1.2 GHz grade's limits, and cse with the
-# specification's limits at 1.06 GHz. Each has its own output folder, and a build folder other than the
-# default gets copies of the configurations with its own paths.
-GRADE := cse_1200mhz
-SIGNOFF_NAMES := $(GRADE) cse
+# Release 2.1 is the metal-only ECO on the 2.0 layout, judged by cse_metal_1200mhz with the 1.2 GHz grade's
+# limits and by cse_metal with the specification's limits at 1.06 GHz. The 2.0 layout itself stays judged by
+# cse_1200mhz and cse. Each configuration times its own grade's period and has its own output folder; a base
+# build folder other than the default gets copies of the base configurations with its own paths.
+METAL_FLOW := $(if $(filter $(METAL_BUILD),$(BUILD)),yes)
+GRADE := $(if $(METAL_FLOW),cse_metal_1200mhz,cse_1200mhz)
+SIGNOFF_NAMES := $(GRADE) $(if $(METAL_FLOW),cse_metal,cse)
 SIGNOFF_ONLY ?= slack,electrical
 # Jobs of a sign-off run, which reads the layout and changes nothing in it
 SIGNOFF_JOBS ?= 8
-signoff_config = $(if $(filter build/cse,$(BUILD)),signoff/$(1).toml,$(BUILD)/$(1).toml)
+own_configs = $(filter build/cse $(METAL_BUILD),$(BUILD))
+signoff_config = $(if $(own_configs),signoff/$(1).toml,$(BUILD)/$(1).toml)
 signoff_out = $(BUILD)/signoff$(if $(filter $(GRADE),$(1)),,_$(1))
 $(BUILD)/%.toml: signoff/%.toml
 	sed -e 's|"build/cse/|"$(BUILD)/|' -e '/^include/a name = "$*"' $< > $@
 
-# The delivered block is release 2.0: the flow to GDS, the views, every sign-off check of both
-# configurations and our own checks on the final layout, each reported in the summary before the target
+# The delivered block is release 2.1: the 2.0 flow to GDS, the ECO's sources, its delta and the delta's proof,
+# the ECO on the routed 2.0 database, the views of the ECO'd layout, every sign-off check of both ECO
+# configurations and our own checks on the ECO'd layout, each reported in the summary before the target
 # fails. Only SIGNOFF PASS passes: SIGNOFF OPEN is reported as OPEN and fails the target too, since the
-# block is then not signed off.
+# block is then not signed off. signoff-base runs the same on the 2.0 layout alone, whose integration
+# tables go to a copy of the notes in its build folder.
 CHECK_STEPS = signoff-views signoff-runs $(FINAL_CHECKS)
+METAL_STEPS = gds metal-src metal-delta metal-synth metal-delta-proof metal-layout metal-gds metal-picture \
+    $(addprefix metal.,$(CHECK_STEPS))
 signoff:
-	@MAKE='$(MAKE)' scripts/run_steps.sh $(BUILD)/signoff_summary.txt $(BUILD)/signoff_logs gds $(CHECK_STEPS)
+	@MAKE='$(MAKE)' scripts/run_steps.sh $(METAL_BUILD)/signoff_summary.txt $(METAL_BUILD)/signoff_logs $(METAL_STEPS)
+
+signoff-base:
+	@MAKE='$(MAKE)' INTEGRATION_DOC=$(BUILD)/integration/integration.rst scripts/run_steps.sh \
+	    $(BUILD)/signoff_summary.txt $(BUILD)/signoff_logs gds $(CHECK_STEPS)
+
+# A step on the ECO's build, with the patched RTL for the four-state run and the used spares for their check
+metal.%:
+	$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) X_SIM_RTL_LIST=$(METAL_SRC)/files.f \
+	    SPARE_USED=$(METAL_BUILD)/delta/mapping.txt $*
 
 # A failed flow has left no final stage, so the views do not try to build it once more.
 signoff-views:
@@ -281,13 +299,13 @@ signoff-runs:
 	    status=$$?; grep -h -E "^(SIGNOFF|PASS  (goals|record)|FAIL)" $(foreach name,$(SIGNOFF_NAMES),$(call signoff_out,$(name)).log); \
 	    exit $$status
 
-signoff-run-%: $(if $(filter build/cse,$(BUILD)),,$(BUILD)/%.toml)
+signoff-run-%: $(if $(own_configs),,$(BUILD)/%.toml)
 	signoff run $(call signoff_config,$*) -j $(SIGNOFF_JOBS) --out $(call signoff_out,$*) $(if $(RECORD),--record) \
 	    > $(call signoff_out,$*).log 2>&1; echo "signoff exit $$?"
 	tail -40 $(call signoff_out,$*).log
 	grep -q "^SIGNOFF PASS" $(call signoff_out,$*).log
 
-signoff-timing: $(BUILD)/final/done $(if $(filter build/cse,$(BUILD)),,$(BUILD)/$(GRADE).toml)
+signoff-timing: $(BUILD)/final/done $(if $(own_configs),,$(BUILD)/$(GRADE).toml)
 	signoff run $(call signoff_config,$(GRADE)) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff_timing
 
 # DROP MAP
@@ -325,7 +343,8 @@ FINAL_CHECKS_DIR = $(BUILD)/final_checks
 FINAL_CHECKS := final-scan-sim final-x-sim final-vt-share final-check-placement final-pin-order final-figures \
     final-integration-figures test-view-read-back test-integration-figures test-final-pin-order final-spare-cells
 
-.PHONY: signoff-views signoff-run signoff-runs final-checks $(FINAL_CHECKS) test-final-pin-order spare-check spare-table test-spare-cells
+.PHONY: signoff-views signoff-run signoff-runs final-checks $(FINAL_CHECKS) test-final-pin-order spare-check spare-table test-spare-cells \
+    test-spare-cells-used
 
 final-checks:
 	@MAKE='$(MAKE)' scripts/run_steps.sh $(FINAL_CHECKS_DIR)/summary.txt $(FINAL_CHECKS_DIR)/logs $(FINAL_CHECKS)
@@ -337,6 +356,8 @@ final-figures:
 
 # The integration notes' tables from the views, the final layout and the sign-off run.
 final-integration-figures:
+	mkdir -p $(dir $(INTEGRATION_DOC))
+	test -f $(INTEGRATION_DOC) || cp doc/integration.rst $(INTEGRATION_DOC)
 	$(MAKE) --no-print-directory integration-figures
 
 final-scan-sim:
@@ -383,13 +404,28 @@ test-final-pin-order:
 # every input on a spare tie net, every output open. The table of clusters is for the integration notes.
 SPARE_DEF ?= $(BUILD)/final/cse.def
 SPARE_PLAN ?= $(BUILD)/detail_place/spare_cells.place
+SPARE_USED ?=
 spare-check:
-	scripts/spare_cells.py check $(SPARE_DEF) --plan $(SPARE_PLAN)
+	scripts/spare_cells.py check $(SPARE_DEF) --plan $(SPARE_PLAN) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 spare-table:
-	@scripts/spare_cells.py table $(SPARE_DEF)
+	@scripts/spare_cells.py table $(SPARE_DEF) $(if $(SPARE_USED),--used $(SPARE_USED))
 
-final-spare-cells: spare-check
+final-spare-cells: spare-check $(if $(SPARE_USED),test-spare-cells-used)
+
+# A used spare's input left on its tie net in a copy of the ECO'd DEF must fail the check with that fault.
+test-spare-cells-used:
+	mkdir -p $(BUILD)/spare_tests
+	python3 tests/cases/spare_cells_used/input_left_tied/mutate.py $(SPARE_DEF) $(SPARE_USED) \
+	    $(BUILD)/spare_tests/input_left_tied.def > $(BUILD)/spare_tests/input_left_tied.mutate.log
+	if scripts/spare_cells.py check $(BUILD)/spare_tests/input_left_tied.def --plan $(SPARE_PLAN) --used $(SPARE_USED) \
+	        > $(BUILD)/spare_tests/input_left_tied.log 2>&1; then \
+	    echo "FAIL input_left_tied: the check passed"; exit 1; \
+	fi
+	grep -q "^FAIL $$(cat tests/cases/spare_cells_used/input_left_tied/expect):" $(BUILD)/spare_tests/input_left_tied.log
+	echo "pass input_left_tied ($$(cat $(BUILD)/spare_tests/input_left_tied.mutate.log)): \
+	    $$(grep -m1 '^FAIL' $(BUILD)/spare_tests/input_left_tied.log)"
+	rm -f $(BUILD)/spare_tests/input_left_tied.def
 
 # Each case breaks one rule in a copy of the placed DEF, and the check must name that fault.
 test-spare-cells: $(BUILD)/detail_place/done
@@ -482,17 +518,23 @@ x-sim-selftest:
 # CONTINUOUS INTEGRATION
 # The test command. Each step runs even when an earlier one failed, and the last line counts them. The checks
 # that read only sources and cases run beside those that build on the flow through placement.
+# The function checks are those of the delivered design, release 2.1; the base's bench is locked and unchanged.
 CI_STEPS := ci-signoff granule-check x-sim-selftest test-vt-share test-route-overflow test-figures \
-    -- ci-flow ci-early equivalence test-check-placement scan-sim-ci x-sim scan-sim-selftest pin-order-check test-spare-cells
+    -- ci-flow ci-early equivalence ci-metal-delta-proof test-check-placement scan-sim-ci x-sim scan-sim-selftest \
+    pin-order-check test-spare-cells
 
-.PHONY: ci ci-signoff ci-early granule-check flags-proof scan-sim-ci pin-order pin-order-check test-route-overflow final-figures \
+.PHONY: ci ci-signoff ci-metal-delta-proof ci-early granule-check flags-proof scan-sim-ci pin-order pin-order-check test-route-overflow final-figures \
     final-integration-figures
 
 ci:
 	scripts/run_checks.sh $(CI_STEPS)
 
-ci-signoff:
-	signoff run signoff/$(GRADE).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+ci-signoff: metal-src
+	signoff run signoff/cse_metal_1200mhz.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# The ECO's delta mapped from the placed 2.0 database and proved against the patched RTL
+ci-metal-delta-proof: ci-flow
+	$(MAKE) --no-print-directory metal-delta-proof METAL_START_STAGE=detail_place
 
 ci-early: ci-flow
 	signoff run signoff/$(GRADE).toml -j $(THREADS) --early $(BUILD)/ci/cse.def --out build/signoff/early
@@ -508,8 +550,8 @@ test-route-overflow:
 granule-check:
 	scripts/granule_check.sh $(RTL_LIST) build/checks/granule
 
-# The staging ring's owner at a ring flag, proved from reset on the whole block, with the broken grant order
-# of tests/cases/flags rejected by the same proof.
+# The staging ring's owner at a ring flag, proved by induction with its invariants on the whole block, with the late
+# PAYLOAD_LENGTH of tests/cases/flags rejected by a bounded search of the same property.
 flags-proof:
 	scripts/flags_proof.sh $(RTL_LIST) build/checks/flags
 
@@ -526,3 +568,4 @@ include scripts/integration.mk
 
 # FUNCTIONAL ECO
 include eco/layout.mk
+include eco/metal.mk

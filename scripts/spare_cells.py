@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Spare cells in a placed or routed DEF.
 
-  spare_cells.py check DEF [--plan PLACE] [--lef LEF ...]
+  spare_cells.py check DEF [--plan PLACE] [--used MAPPING] [--lef LEF ...]
       The spares that flow/spare_cells.tcl planned (its spare_cells.place, by default the one beside the
       DEF or in ../detail_place) are all in the DEF, on their planned place and orientation, FIXED, of
       combinational masters, every input on a tie net of a spare tie cell that drives nothing else, every
-      output unconnected. Prints one FAIL line a fault and exits 1, or SPARE CHECK PASSED.
-  spare_cells.py table DEF [--lef LEF ...]
-      The reStructuredText list-table of the clusters (place and contents) for the integration notes.
+      output unconnected. The spares that a metal-only ECO's mapping (scripts/metal_delta.py) uses have
+      instead each pin on the net that the mapping gives and no other. Prints one FAIL line a fault and
+      exits 1, or SPARE CHECK PASSED.
+  spare_cells.py table DEF [--used MAPPING] [--lef LEF ...]
+      The reStructuredText list-table of the clusters (place and contents) for the integration notes, with
+      the spares that an ECO used.
 
 The LEF files give the pins' directions and the cells' sizes; by default the cell LEFs of flow/settings.tcl.
 """
@@ -85,6 +88,7 @@ def read_def(path):
         name, master, rest = match.groups()
         place = re.search(r'\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)', rest)
         components[name] = {
+            'name': name,
             'master': master,
             'status': place.group(1) if place else 'UNPLACED',
             'x': int(place.group(2)) if place else None,
@@ -125,9 +129,27 @@ def default_plan(def_path):
     return None
 
 
+def read_used(path):
+    """Per used spare: its master and the net of each pin, from an ECO's mapping table."""
+    used = {}
+    if not path:
+        return used
+    for line in open(path):
+        words = line.split('#')[0].split()
+        if not words:
+            continue
+        if len(words) != 5:
+            sys.exit('%s: cannot read "%s"' % (path, line.strip()))
+        cell, master, pin, net, kind = words
+        if kind in ('tap', 'new'):
+            used.setdefault(cell, {'master': master, 'pins': {}})['pins'][pin] = net
+    return used
+
+
 def check(args):
     masters = read_lefs(args.lef or settings_lefs())
     units, components, nets, pins = read_def(args.def_file)
+    used = read_used(args.used)
     failures = []
 
     def fail(kind, text):
@@ -200,10 +222,31 @@ def check(args):
                 if not GATE.match(inst):
                     fail('tie', '%s (net %s) also drives %s/%s, which is no spare cell' % (name, net, inst, load))
 
+    # Used spares: each pin on the mapping's net
+    for name, mapping in sorted(used.items()):
+        cell = gates.get(name)
+        if cell is None:
+            fail('used', '%s is used by the ECO but is no spare cell in the DEF' % name)
+            continue
+        if cell['master'] != mapping['master']:
+            fail('used', '%s is %s, the ECO maps a %s onto it' % (name, cell['master'], mapping['master']))
+        for pin, info in sorted(masters.get(cell['master'], {}).get('pins', {}).items()):
+            if info['use'] != 'SIGNAL':
+                continue
+            connected = [net.replace('\\', '') for net in pins.get((name, pin), [])]
+            wanted = mapping['pins'].get(pin)
+            if wanted is None:
+                fail('used', '%s/%s has no net in the ECO mapping' % (name, pin))
+            elif connected != [wanted]:
+                fail('used', '%s/%s is on %s, the ECO maps it to %s' % (
+                    name, pin, ' '.join(connected) or 'no net', wanted))
+
     # Gates: inputs tied, outputs open
     inputs_tied = 0
     outputs_open = 0
     for name, cell in sorted(gates.items()):
+        if name in used:
+            continue
         for pin, info in sorted(masters.get(cell['master'], {}).get('pins', {}).items()):
             if info['use'] != 'SIGNAL':
                 continue
@@ -230,6 +273,8 @@ def check(args):
     clusters = {GATE.match(n).group(1) for n in gates}
     summary = '%d clusters, %d cells, %d ties, %d inputs tied, %d outputs open' % (
         len(clusters), len(gates), len(ties), inputs_tied, outputs_open)
+    if used:
+        summary += ', %d used by the ECO as mapped' % len(used)
     if failures:
         print('SPARE CHECK FAILED: %d faults; %s' % (len(failures), summary))
         return 1
@@ -258,17 +303,20 @@ def table(args):
             order.append(short)
     total = sum(len(c['cells']) for c in clusters.values())
     ties = sum(c['ties'] for c in clusters.values())
+    used = read_used(args.used)
     print('.. list-table:: Spare cells: %d clusters, %d cells, %d tie cells (positions in um, lower left of the die)'
           % (len(clusters), total, ties))
     print('   :header-rows: 1')
-    print('   :widths: 8 16 22 6 6 42')
+    print('   :widths: %s' % ('8 14 20 6 6 26 20' if used else '8 16 22 6 6 42'))
     print()
     print('   * - Cluster')
     print('     - Centre x, y')
     print('     - Extent x, y')
     print('     - Cells')
     print('     - Ties')
-    print('     - Contents')
+    print('     - %s' % ('Free' if used else 'Contents'))
+    if used:
+        print('     - Used by the ECO')
     for name in sorted(clusters):
         cells = clusters[name]['cells']
         boxes = []
@@ -278,7 +326,8 @@ def table(args):
             boxes.append((x, y, x + w, y + h))
         cx = sum((b[0] + b[2]) / 2 for b in boxes) / len(boxes)
         cy = sum((b[1] + b[3]) / 2 for b in boxes) / len(boxes)
-        count = collections.Counter(SUFFIX.sub('', c['master']) for c in cells)
+        count = collections.Counter(SUFFIX.sub('', c['master']) for c in cells if c['name'] not in used)
+        taken = sorted(c['name'] for c in cells if c['name'] in used)
         contents = ', '.join('%s x%d' % (m, count[m]) for m in sorted(count, key=lambda m: (-count[m], m)))
         print('   * - %s' % name)
         print('     - %.1f, %.1f' % (cx, cy))
@@ -287,6 +336,8 @@ def table(args):
         print('     - %d' % len(cells))
         print('     - %d' % clusters[name]['ties'])
         print('     - %s' % contents)
+        if used:
+            print('     - %s' % (', '.join('%s (%s)' % (n, SUFFIX.sub('', used[n]['master'])) for n in taken) or 'none'))
     return 0
 
 
@@ -295,6 +346,7 @@ def main():
     parser.add_argument('command', choices=['check', 'table'])
     parser.add_argument('def_file', metavar='DEF')
     parser.add_argument('--plan', help='spare_cells.place of the detailed placement stage')
+    parser.add_argument('--used', help='mapping table of a metal-only ECO (scripts/metal_delta.py)')
     parser.add_argument('--lef', nargs='+', help='cell LEFs; by default those of flow/settings.tcl')
     args = parser.parse_args()
     return check(args) if args.command == 'check' else table(args)
