@@ -519,7 +519,8 @@ acknowledge cycle or later. The requester may present the next request in the cy
      - RO
      - 0
      - ``[0]`` BUSY (a command held), ``[2:1]`` commands held, ``[3]`` a save owns the staging ring,
-       ``[4]`` a restore owns the staging ring, ``[15:8]`` credit count. A command is held from the
+       ``[4]`` a restore owns the staging ring, ``[5]`` ERROR_PENDING (from release 2.1, see Error
+       pending), ``[15:8]`` credit count. A command is held from the
        cycle after its handshake through the cycle before its ``cmd_done``, one cycle less than it is
        in the engine. A read shows the cycle in which the request is first presented.
    * - 0x014
@@ -601,6 +602,66 @@ the error belongs to, so that software can tell which warp's image to discard or
   instead, as ``ERROR`` keeps a flag that hardware sets in the cycle in which it is written. Writes to
   ``ERROR`` leave ``ERROR_INFO`` as it is, and writes to ``ERROR_INFO`` leave ``ERROR`` as it is.
 - A read returns ``ERROR_INFO`` with the same timing as a read of ``ERROR``, and reset clears both.
+
+Error pending
+~~~~~~~~~~~~~
+
+From release 2.1, ``STATUS[5]`` (ERROR_PENDING) is 1 when any bit of ``ERROR`` is set and 0 otherwise,
+so that software which polls ``STATUS`` sees an error without reading ``ERROR``. The bit is read-only
+and 0 after reset, and writes to ``STATUS`` are still ignored. Every other register, field and timing
+is as in release 2.0.
+
+The bit is formed in the read path from the ``ERROR`` register itself. ``ERROR`` takes a flag at the end
+of the cycle in which it is raised, and a request reaches the read path one cycle after it is first
+presented. A ``STATUS`` read therefore shows the flags raised up to and including the cycle in which
+its request is first presented. This is the cycle that bits 0 to 4 show, and bit 5 is 1 exactly when a
+read of ``ERROR`` first presented in the same cycle would return a nonzero value.
+
+The table gives the outcome of each case, where cycle P is the cycle in which the ``STATUS`` request is
+first presented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - case
+     - ``STATUS[5]``
+   * - no bit of ``ERROR`` set
+     - 0
+   * - one bit of ``ERROR`` set, for each of the five
+     - 1
+   * - a W1C write of 1 to the other four bits while one bit is set
+     - 1
+   * - two bits set, and one of them cleared by a W1C write
+     - 1
+   * - the last set bit cleared by a W1C write
+     - 0 in the next read, presented in the cycle after the write's ``csr_ack`` or later
+   * - a held W1C write of 1 to a bit whose flag hardware raises in the cycle before the write's
+       ``csr_ack``
+     - 1, as ``ERROR`` keeps the flag
+   * - the same write, with the flag raised one cycle earlier
+     - 0, as ``ERROR`` clears the flag
+   * - ``ERROR`` clear, and a flag raised in cycle P
+     - 1 in this read
+   * - ``ERROR`` clear, and a flag raised in cycle P+1
+     - 0 in this read, and 1 in the next read
+   * - a write of any value to ``ERROR_INFO`` alone, with a bit of ``ERROR`` set or with none
+     - unchanged. The bit follows ``ERROR``, so it is 0 while ``ERROR_INFO`` still holds a record
+       whose flags have been cleared from ``ERROR``
+   * - a write of any value to ``STATUS``
+     - unchanged
+   * - a reset while a bit of ``ERROR`` is set
+     - 0 from the first read after the reset
+   * - a read presented in cycle E2 or earlier after a reset, and acknowledged in cycle E4, and the
+       reads that follow it
+     - 0 until hardware raises a new flag
+
+No fixed latency from an event (a register read beat, a header, a descriptor or a command) to its flag
+is specified. Because every input passes a flip-flop first, a flag is raised no earlier than the cycle
+after the event that causes it. A testbench finds a flag's cycle by sweeping the event over the cycles
+around the request and reading ``ERROR`` at the same offset as each ``STATUS`` read. Each ``STATUS[5]``
+must then equal that ``ERROR`` read, in the read and in the next one, and a read whose request is first
+presented in the cycle of the event or earlier shows 0 for that flag.
 
 Reset
 -----

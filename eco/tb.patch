@@ -1,0 +1,302 @@
+--- a/tb/cse_bench_pkg.sv
++++ b/tb/cse_bench_pkg.sv
+@@ -3497,6 +3497,276 @@
+       if (info_reads_judged == 0) fail("bench: no ERROR_INFO read was judged against its sources");
+     endtask
+ 
++    // ERROR PENDING
++    // Reads are made with the engine idle, where the whole STATUS word is known, and each is paired with a
++    // read of ERROR.
++    int pending_reads = 0;
++
++    task pending_expect(logic [4:0] error, string what);
++      logic [31:0] v, expected;
++      wait_idle();
++      while (rx_owed > 0 || rx_buffer > 0) tick();
++      tick(4);
++      expected = {16'h0, status_word(0, 0, 0, 0, rx_depth, error)};
++      csr_expect(CSR_ERROR, {27'h0, error}, {what, ": ERROR"});
++      csr_rd(CSR_STATUS, v);
++      pending_reads++;
++      if (v !== expected) fail($sformatf("%s: STATUS reads 0x%08h, expected 0x%08h", what, v, expected));
++    endtask
++
++    // the STATUS read is the next request after the write
++    task pending_write(int addr, logic [31:0] wdata, logic [4:0] error, string what);
++      logic [31:0] v;
++      csr_wr(addr, wdata);
++      csr_rd(CSR_STATUS, v);
++      if (v[5] !== error_pending(error))
++        fail($sformatf("%s: STATUS 0x%08h in the read after the write to 0x%03h, ERROR_PENDING expected %0d", what, v, addr,
++                       error_pending(error)));
++      pending_expect(error, what);
++    endtask
++
++    // W1C writes, writes to STATUS and writes to ERROR_INFO
++    task pending_writes();
++      wait_idle();
++      pending_expect(5'h0, "idle");
++      pending_write(CSR_STATUS, 32'hFFFF_FFFF, 5'h0, "STATUS written with ones");
++      issue(stray_save(14, 6, 3));
++      issue(bad_cmd(0, 14, 0));
++      pending_expect(ERR_STRAY | ERR_BAD, "stray beat and bad command");
++      pending_write(CSR_STATUS, 32'h0, ERR_STRAY | ERR_BAD, "STATUS written with zeros");
++      pending_write(CSR_ERROR, 32'h0, ERR_STRAY | ERR_BAD, "ERROR written with zeros");
++      pending_write(CSR_ERROR, {27'h0, ERR_BAD}, ERR_STRAY, "BAD_COMMAND cleared, STRAY_BEAT left");
++      pending_write(CSR_ERROR, {27'h0, ERR_STRAY}, 5'h0, "last flag cleared");
++
++      csr_wr(CSR_INFO, 0);
++      issue(stray_save(15, 4, 1));
++      pending_expect(ERR_STRAY, "stray beat");
++      pending_write(CSR_INFO, $urandom(), ERR_STRAY, "ERROR_INFO written with ERROR set");
++      issue(stray_save(16, 4, 2));
++      pending_expect(ERR_STRAY, "second stray beat");
++      csr_expect(CSR_INFO, 32'h8002_0001, "ERROR_INFO after the second stray beat");
++      pending_write(CSR_ERROR, 32'h1F, 5'h0, "ERROR cleared with ERROR_INFO valid");
++      csr_expect(CSR_INFO, 32'h8002_0001, "ERROR_INFO after ERROR was cleared");
++      pending_write(CSR_INFO, $urandom(), 5'h0, "ERROR_INFO written with ERROR clear");
++    endtask
++
++    // A held write of 1 to STRAY_BEAT meets a stray beat swept over the cycles around its acknowledge. ERROR
++    // keeps a flag raised in the cycle of the write, and STATUS[5] must follow it in every round. The sweep
++    // must reach a round that clears the flag and one that keeps it.
++    task held_clear_round(int k, output int offset, output logic [31:0] status, output logic [31:0] error);
++      bench_cmd s;
++      csr_op    op;
++      longint   ack;
++      s = stray_save(17, 3, 0);
++      rf_hold_until = NEVER;
++      issue(s);
++      wait_taken(s);
++      while (rr_ready !== 1'b1) tick();
++      ack = edge_now + 12;
++      op = new;
++      op.write = 1;
++      op.addr = CSR_ERROR;
++      op.wdata = {27'h0, ERR_STRAY};
++      op.not_before = ack - 2;
++      csr_q.push_back(op);
++      rf_hold_until = ack + k - 1;
++      while (!op.done) tick();
++      wait_done(s);
++      if (op.lost || op.ack_edge != ack)
++        fail($sformatf("bench: held write acknowledged at edge %0d, planned at %0d", op.ack_edge, ack));
++      csr_rd(CSR_STATUS, status);
++      csr_rd(CSR_ERROR, error);
++      offset = int'(last_stray_edge - op.ack_edge);
++      csr_wr(CSR_ERROR, 32'h1F);
++      wait_idle();
++    endtask
++
++    task pending_held_clear();
++      int kept_first, cleared_last;
++      bit kept_seen, cleared_seen;
++      kept_first = 0;
++      cleared_last = 0;
++      kept_seen = 0;
++      cleared_seen = 0;
++      for (int k = -5; k <= 0; k++) begin
++        int          offset;
++        logic [31:0] status, error;
++        held_clear_round(k, offset, status, error);
++        if (status[5] !== error_pending(error[4:0]))
++          fail($sformatf("STATUS 0x%08h and ERROR 0x%08h after a held write of 1 acknowledged %0d cycles after a stray beat",
++                         status, error, -offset));
++        if (offset >= -2 && !error[0])
++          fail($sformatf("ERROR 0x%08h: a held write of 1 cleared the STRAY_BEAT of a beat taken %0d cycles before its acknowledge",
++                         error, -offset));
++        if (error[0] && (!kept_seen || offset < kept_first)) begin
++          kept_first = offset;
++          kept_seen = 1;
++        end
++        if (!error[0] && (!cleared_seen || offset > cleared_last)) begin
++          cleared_last = offset;
++          cleared_seen = 1;
++        end
++      end
++      if (!kept_seen || !cleared_seen)
++        fail($sformatf("bench: the held writes around a stray beat %s cleared it", kept_seen ? "never" : "always"));
++      else if (cleared_last + 1 != kept_first)
++        fail($sformatf("STRAY_BEAT cleared by a held write at offset %0d and kept at %0d", cleared_last, kept_first));
++      else $display("cse_tb: a held write of 1 keeps STRAY_BEAT of a beat taken up to %0d cycles before its acknowledge",
++                    -kept_first);
++    endtask
++
++    // The specification gives no latency from a stray beat to its flag, so the beat is swept over the cycles
++    // around a read, and each round is made once with a read of STATUS and once with a read of ERROR. STATUS[5]
++    // must equal the ERROR read of its offset in the read and in the next one. A beat taken in the presentation
++    // cycle or later is flagged after it, so both reads show 0 there.
++    task pending_round(int addr, int k, output int offset, output logic [31:0] value, output logic [31:0] next);
++      bench_cmd s;
++      csr_op    op;
++      longint   start;
++      s = stray_save(18, 3, 0);
++      rf_hold_until = NEVER;
++      issue(s);
++      wait_taken(s);
++      while (rr_ready !== 1'b1) tick();
++      start = edge_now + 12;
++      op = new;
++      op.addr = addr;
++      op.not_before = start;
++      csr_q.push_back(op);
++      rf_hold_until = start + k - 1;
++      while (!op.done) tick();
++      csr_rd(addr, next);
++      wait_done(s);
++      if (op.lost || op.start_edge != start)
++        fail($sformatf("bench: read of 0x%03h presented at edge %0d, planned at %0d", addr, op.start_edge, start));
++      offset = int'(last_stray_edge - op.start_edge);
++      value = op.rdata;
++      csr_wr(CSR_ERROR, 32'h1F);
++      wait_idle();
++    endtask
++
++    task pending_sweep();
++      int shown_last, hidden_first, differed;
++      bit shown_seen, hidden_seen;
++      shown_last = 0;
++      hidden_first = 0;
++      shown_seen = 0;
++      hidden_seen = 0;
++      differed = 0;
++      for (int k = -5; k <= 1; k++) begin
++        int          offset, status_offset;
++        logic [31:0] error, error_next, status, status_next;
++        pending_round(CSR_ERROR, k, offset, error, error_next);
++        pending_round(CSR_STATUS, k, status_offset, status, status_next);
++        if (status_offset != offset)
++          fail($sformatf("bench: stray beat at offset %0d for the ERROR read and %0d for the STATUS read", offset, status_offset));
++        if (status[5] !== error_pending(error[4:0]) || status_next[5] !== error_pending(error_next[4:0])) begin
++          differed++;
++          fail($sformatf("STATUS 0x%08h then 0x%08h, ERROR 0x%08h then 0x%08h, with a stray beat taken at offset %0d from the read",
++                         status, status_next, error, error_next, offset));
++        end
++        if (offset >= 0 && (error[0] || status[5]))
++          fail($sformatf("ERROR 0x%08h and STATUS 0x%08h show a stray beat taken %0d cycles after the read was presented", error,
++                         status, offset));
++        if (error[0] && (!shown_seen || offset > shown_last)) begin
++          shown_last = offset;
++          shown_seen = 1;
++        end
++        if (!error[0] && (!hidden_seen || offset < hidden_first)) begin
++          hidden_first = offset;
++          hidden_seen = 1;
++        end
++        if (!error[0] && shown_seen && offset == shown_last + 1 && !status_next[5])
++          fail($sformatf("STATUS 0x%08h: the read after the first that misses the flag still misses it", status_next));
++      end
++      if (!shown_seen || !hidden_seen)
++        fail($sformatf("bench: the ERROR reads around a stray beat %s showed it", shown_seen ? "always" : "never"));
++      else if (shown_last + 1 != hidden_first)
++        fail($sformatf("ERROR shows a stray beat at offset %0d and misses it at %0d", shown_last, hidden_first));
++      else if (differed == 0)
++        $display("cse_tb: ERROR and ERROR_PENDING show a stray beat taken up to %0d cycles before the read is presented",
++                 -shown_last);
++    endtask
++
++    // each flag alone, kept by a write of the other bits and cleared by a write of its own
++    task pending_flags();
++      logic [4:0] flags[5] = '{ERR_STRAY, ERR_HEADER, ERR_RESERVED, ERR_LENGTH, ERR_BAD};
++      vreg_q_t    regs;
++      info_clear();
++      foreach (flags[i]) begin
++        string what;
++        what = $sformatf("ERROR 0x%02h alone", flags[i]);
++        case (i)
++          0: issue(stray_save(6'h25, 4, 1));
++          1: begin
++            regs = regs_random(20);
++            restore_crafted(6'h26, 20, header_only(6'h26), regs);
++          end
++          2: issue(reserved_restore(6'h27, 16, 5));
++          3: begin
++            regs = regs_of_kind(20, KIND_DENSE);
++            restore_crafted(6'h28, 20, length_image(6'h28, regs, 620), regs);
++          end
++          default: issue(bad_cmd(1, 6'h29, 0));
++        endcase
++        pending_expect(flags[i], what);
++        pending_write(CSR_ERROR, {27'h0, ~flags[i]}, flags[i], {what, ", other bits written"});
++        pending_write(CSR_ERROR, {27'h0, flags[i]}, 5'h0, {what, ", cleared"});
++      end
++      csr_wr(CSR_INFO, 0);
++      $display("cse_tb: %0d idle STATUS reads judged against ERROR", pending_reads);
++    endtask
++
++    // A flag set when the reset comes reads 0 from the first read after it, presented in cycle E0 or E2 and
++    // acknowledged in cycle E4, and the next flag sets the bit again.
++    task pending_resets();
++      csr_op status_read, next_read, error_read;
++      for (int late = 0; late < 2; late++) begin
++        wait_idle();
++        enable();
++        if (late) issue(stray_save(6'h3D, 4, 1));
++        else issue(bad_cmd(0, 6'h3C, 0));
++        pending_expect(late ? ERR_STRAY : ERR_BAD, "before a reset");
++        rst_first = edge_now + 2;
++        rst_length = 4 + late;
++        while (edge_now < rst_first + 2) tick();
++        status_read = new;
++        status_read.addr = CSR_STATUS;
++        status_read.not_before = rst_first + rst_length + 2 * late;
++        next_read = new;
++        next_read.addr = CSR_STATUS;
++        error_read = new;
++        error_read.addr = CSR_ERROR;
++        csr_q.push_back(status_read);
++        csr_q.push_back(next_read);
++        csr_q.push_back(error_read);
++        while (!error_read.done) tick();
++        if (status_read.lost || status_read.start_edge != rst_first + rst_length + 2 * late ||
++            status_read.ack_edge != reset_cycle_sample(4))
++          fail($sformatf("bench: STATUS read after reset presented at edge %0d, acknowledged at %0d", status_read.start_edge,
++                         status_read.ack_edge));
++        if (status_read.rdata[7:0] !== 8'h0)
++          fail($sformatf("STATUS reads 0x%08h in the first read after reset", status_read.rdata));
++        if (next_read.rdata[7:0] !== 8'h0)
++          fail($sformatf("STATUS reads 0x%08h in the second read after reset", next_read.rdata));
++        if (error_read.rdata !== 32'h0) fail($sformatf("ERROR reads 0x%08h after reset", error_read.rdata));
++        pending_expect(5'h0, "after reset");
++        enable();
++        issue(bad_cmd(1, 6'h19, 0));
++        pending_expect(ERR_BAD, "first flag after a reset");
++        csr_wr(CSR_ERROR, 32'h1F);
++      end
++      pending_expect(5'h0, "end");
++      $display("cse_tb: %0d idle STATUS reads judged against ERROR", pending_reads);
++    endtask
++
++    task test_pending_csr();
++      pending_writes();
++      pending_held_clear();
++      pending_sweep();
++      $display("cse_tb: %0d idle STATUS reads judged against ERROR", pending_reads);
++    endtask
++
+     task run_test();
+       case (test_name)
+         "workload": test_workload();
+@@ -3505,13 +3775,20 @@
+         "stalls":   test_stalls();
+         "b2b_free": test_back_to_back(0);
+         "b2b_held": test_back_to_back(1);
+-        "csr":      test_csr();
++        "csr": begin
++          test_csr();
++          test_pending_csr();
++        end
+         "errors": begin
+           test_errors();
+           reset_engine(5);
+           test_error_info();
++          pending_flags();
++        end
++        "reset": begin
++          test_reset();
++          pending_resets();
+         end
+-        "reset":    test_reset();
+         "order":    test_order();
+         "error_info": test_error_info();
+         default:    fail($sformatf("unknown test %s", test_name));

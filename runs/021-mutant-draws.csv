@@ -1,0 +1,9 @@
+# From the sign-off command's mutants/mutants.csv of each draw; the new statements are lines 197 (assign of error_pending) and 227 (STATUS case item) of the patched cse_regs.sv
+run folder,seed,all,control,new statement,mutant,draw,verdict,run,change
+signoff_function,default,"100 % (at least 85), 30 of 30 caught (2 others proved equivalent)","100 % (at least 70), 20 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed1,1,"96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 2 set aside)",assign error_pending,27,all,caught,"test=ring,seed=3","cse_regs.sv:197: u_regs.error[4] stuck at 1 in '|error', in the logic of u_regs.error_pending (Yosys's $reduce_or, pin A, bit 4 of 5)"
+mutants_seed2,2,"100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)","90 % (at least 70), 18 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed3,3,"93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed4,4,"96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)","100 % (at least 70), 20 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed5,5,"100 % (at least 85), 30 of 30 caught (3 others proved equivalent)","90 % (at least 70), 18 of 20 caught (1 others proved equivalent)",none,,,,,
+mutants_seed6,6,"100 % (at least 85), 30 of 30 caught (0 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",none,,,,,
