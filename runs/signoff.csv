@@ -10,9 +10,9 @@ cse,die_aspect_ratio,1.18647
 cse,excepted_endpoints,0
 cse,exceptions,1
 cse,hold_slack_ns,0.009612
-cse,period_ns,0.833
-cse,power_mw,95.6061
-cse,setup_slack_ns,0.040475
+cse,period_ns,0.943
+cse,power_mw,88.7421
+cse,setup_slack_ns,0.150475
 cse,synth_cells,50218
 cse,timed_endpoints,73440
 cse,wire_length_um,918922
