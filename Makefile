@@ -272,7 +272,7 @@ $(BUILD)/%.toml: signoff/%.toml
 # block is then not signed off. signoff-base runs the same on the 2.0 layout alone, whose integration
 # tables go to a copy of the notes in its build folder.
 CHECK_STEPS = signoff-views signoff-runs $(FINAL_CHECKS)
-METAL_STEPS = gds metal-src metal-delta metal-synth metal-delta-proof metal-layout metal-gds metal-picture \
+METAL_STEPS = gds metal-src metal-delta metal-synth metal-delta-proof metal-layout metal-gds metal-picture metal-paths \
     $(addprefix metal.,$(CHECK_STEPS))
 signoff:
 	@MAKE='$(MAKE)' scripts/run_steps.sh $(METAL_BUILD)/signoff_summary.txt $(METAL_BUILD)/signoff_logs $(METAL_STEPS)

@@ -5,7 +5,8 @@ METAL_SRC := $(METAL_BUILD)/src
 METAL_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 METAL_RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' $(METAL_SRC)/files.f)
 
-.PHONY: metal-src metal-delta metal-synth metal-delta-proof metal-delta-signoff metal-layout metal-gds metal-picture
+.PHONY: metal-src metal-delta metal-synth metal-delta-proof metal-delta-signoff metal-layout metal-gds metal-picture \
+    metal-paths
 
 # SOURCES
 metal-src: $(METAL_SRC)/done
@@ -134,3 +135,13 @@ metal-delta-signoff: $(METAL_BUILD)/synth/done $(METAL_SRC)/done
 	    --out $(METAL_BUILD)/signoff_delta > $(METAL_BUILD)/signoff_delta.log 2>&1; echo "signoff exit $$?"
 	tail -20 $(METAL_BUILD)/signoff_delta.log
 	grep -q "^SIGNOFF PARTIAL" $(METAL_BUILD)/signoff_delta.log && ! grep -q "^FAIL" $(METAL_BUILD)/signoff_delta.log
+
+# The worst setup and hold of the paths through the used spares, at each grade's period, by the flow's own
+# extraction of the ECO'd database.
+metal-paths: $(METAL_OUT)/done eco/metal_paths.tcl
+	for sdc in constraints/cse_func.sdc constraints/cse_func_1060mhz.sdc; do \
+	    STAGE_IN=$(METAL_OUT) STAGE_OUT=$(METAL_OUT) METAL_SDC_FUNC=$$sdc METAL_CELLS=$(METAL_OUT)/eco_cells.txt \
+	        $(call layout,eco/metal_paths.tcl) > $(METAL_OUT)/paths_$$(basename $$sdc .sdc).log 2>&1 \
+	        || { tail -20 $(METAL_OUT)/paths_$$(basename $$sdc .sdc).log; exit 1; }; \
+	    cat $(METAL_OUT)/new_paths_$$(basename $$sdc .sdc).txt; \
+	done
