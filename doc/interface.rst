@@ -650,10 +650,12 @@ first presented.
        whose flags have been cleared from ``ERROR``
    * - a write of any value to ``STATUS``
      - unchanged
-   * - a reset while a bit of ``ERROR`` is set
-     - 0 from the first read after the reset
-   * - a read presented in cycle E2 or earlier after a reset, and acknowledged in cycle E4, and the
-       reads that follow it
+   * - a reset while a bit of ``ERROR`` is set, and a read first presented in cycle L0 or earlier (see
+       Reset)
+     - 1, as the read is acknowledged in cycle L2 at the latest, before the reset reaches the
+       register port, and shows the flags from before the reset
+   * - a reset while a bit of ``ERROR`` is set, and a read first presented in a cycle from L1 through
+       E2, which is acknowledged in cycle E4, and the reads that follow it
      - 0 until hardware raises a new flag
 
 No fixed latency from an event (a register read beat, a header, a descriptor or a command) to its flag
@@ -669,23 +671,25 @@ Reset
 ``rst_n`` is sampled by ``core_clk``. It must stay low for at least 4 rising edges. The engine has one
 reset, so a reset of the engine alone is a reset of all of it.
 
-Cycles are named by the rising edge that starts them. E1 is the first rising edge that samples
-``rst_n`` high, and cycle E0, in which ``rst_n`` is first high again, ends at E1. The engine is in
-reset from the cycle that starts at the second rising edge with ``rst_n`` low through cycle E1, and out
-of reset from cycle E2 on.
+Cycles are named by the rising edge that starts them. L1 is the first rising edge that samples
+``rst_n`` low, and cycle L0, in which ``rst_n`` is first low, ends at L1. E1 is the first rising edge
+that samples ``rst_n`` high, and cycle E0, in which ``rst_n`` is first high again, ends at E1. The
+engine is in reset from cycle L2 through cycle E1, and out of reset from cycle E2 on.
 
 - Every command in the engine is dropped without ``cmd_done``. All pointers, counts, the credit count,
   ``CTRL``, ``SAVE_BASE``, ``ERROR``, ``ERROR_INFO`` and the counters return to zero. SRAM contents are kept but are
   not used again.
-- In every cycle from the one that starts at the third rising edge with ``rst_n`` low through cycle
-  E2, ``rr_ready``, ``rs_ready``, ``cmd_ready``, ``csr_ack``, ``sv_valid``, ``wb_valid`` and
-  ``cmd_done`` are low. A transfer taken in the first two cycles of a reset is lost with the rest of the
-  engine's state.
-- From the same edge on, ``sv_first``, ``sv_last``, ``sv_addr`` and ``wb_index`` are 0 until the first
+- In every cycle from L3 through E2, ``rr_ready``, ``rs_ready``, ``cmd_ready``, ``csr_ack``,
+  ``sv_valid``, ``wb_valid`` and ``cmd_done`` are low. A transfer taken in the first two cycles of a
+  reset is lost with the rest of the engine's state.
+- From edge L3 on, ``sv_first``, ``sv_last``, ``sv_addr`` and ``wb_index`` are 0 until the first
   beat of their port. ``sv_data``, ``wb_data`` and ``csr_rdata`` are qualified by their valid or
   acknowledge only.
-- A register request presented in cycle E2 or earlier, during the reset included, is acknowledged in
-  cycle E4. A request first presented in cycle E3 or later is acknowledged in the second cycle after it.
+- A register request first presented in cycle L0 or earlier is served before the reset reaches the
+  register port. It is acknowledged in the second cycle after it, in cycle L2 at the latest, and a read
+  returns the values from before the reset. A request first presented in any cycle from L1 through E2
+  is held through the reset and acknowledged in cycle E4, and a read returns the values after reset. A
+  request first presented in cycle E3 or later is acknowledged in the second cycle after it.
 - ``CTRL.ENABLE`` is clear after reset, so ``cmd_ready`` is first high in cycle E5, when a write that
   sets ``CTRL.ENABLE`` is presented in cycle E2 or earlier and a command is presented in cycle E4 or
   earlier. ``rr_ready`` is high no earlier than the fifth cycle after the handshake of a save, so

@@ -1,6 +1,44 @@
 --- a/tb/cse_bench_pkg.sv
 +++ b/tb/cse_bench_pkg.sv
-@@ -3497,6 +3497,276 @@
+@@ -201,6 +201,7 @@
+     bench_cmd src_q[$];
+     csr_op    csr_q[$];
+     csr_op    csr_cur;
++    csr_op    reset_read;   // a read held across a reset, outside the queue
+     int       next_id = 0;
+     longint   last_progress = 0;
+     longint   cmd_gap_until = 0;
+@@ -1044,6 +1045,7 @@
+       if (!ignore) check_cmd_ready_rule(e);
+ 
+       if (reset_low_at(e) && !reset_low_at(e - 1)) drop_everything();
++      if (reset_read != null) sample_reset_read(e);
+       if (e == rst_first + rst_length) first_cycle_inputs = {cmd_valid, csr_req, rr_valid, rs_valid, sv_credit};
+ 
+       if (reset_quiet_at(e)) begin
+@@ -1062,7 +1064,7 @@
+         sample_save_stream(e);
+         apply_write_early();
+         sample_command(e);
+-        sample_csr(e);
++        if (reset_read == null) sample_csr(e);
+         if (cmd_done === 1'b1) begin
+           last_progress = e;
+           if (engine_q.size() == 0) fail("cmd_done with no command in the engine");
+@@ -1693,7 +1695,11 @@
+       foreach (credit_force[i]) if (credit_force[i] == e + 1) sv_credit = 1'b1;
+ 
+       // register port
+-      if (resetting) begin
++      if (reset_read != null) begin
++        csr_req = !reset_read.done && e + 1 >= reset_read.start_edge;
++        csr_write = 1'b0;
++        csr_addr = 12'(reset_read.addr);
++      end else if (resetting) begin
+         csr_req = 1'b0;
+       end else begin
+         if (status_poll && csr_cur == null && csr_q.size() == 0 && (engine_q.size() > 0 || cmd_cur != null)) begin
+@@ -3497,6 +3503,348 @@
        if (info_reads_judged == 0) fail("bench: no ERROR_INFO read was judged against its sources");
      endtask
  
@@ -264,7 +302,79 @@
 +        csr_wr(CSR_ERROR, 32'h1F);
 +      end
 +      pending_expect(5'h0, "end");
++      pending_reset_reads();
 +      $display("cse_tb: %0d idle STATUS reads judged against ERROR", pending_reads);
++    endtask
++
++    // READS AROUND A RESET
++    // The queue drops its requests at a reset, so these reads are driven and sampled on their own, in every
++    // cycle of the reset. Bench edge rst_first is L1, and a request first presented in cycle L0 is first
++    // sampled there.
++    function void sample_reset_read(longint e);
++      if (csr_ack !== 1'b1) return;
++      if (reset_read.done || e <= reset_read.start_edge) begin
++        fail($sformatf("csr_ack at edge %0d for a read presented at edge %0d", e, reset_read.start_edge));
++        return;
++      end
++      reset_read.ack_edge = e;
++      reset_read.rdata = csr_rdata;
++      reset_read.done = 1;
++      last_progress = e;
++    endfunction
++
++    task pending_reset_read(int addr, int cycle);
++      csr_op       read;
++      logic [31:0] expected;
++      longint      expected_ack;
++      string       what;
++      wait_idle();
++      enable();
++      issue(bad_cmd(0, 6'h3E, 0));
++      pending_expect(ERR_BAD, "before a reset");
++      if (addr == CSR_STATUS) what = "STATUS read first presented in cycle L0";
++      else what = "ERROR read first presented in cycle L0";
++      if (cycle != 0) what = {what, $sformatf("%s%0d", cycle > 0 ? "+" : "", cycle)};
++      rst_first = edge_now + 6;
++      rst_length = 4;
++      read = new;
++      read.addr = addr;
++      read.start_edge = rst_first + cycle;
++      reset_read = read;
++      while (!read.done && edge_now < reset_cycle_sample(RESET_ACK_CYCLE + 6)) tick();
++      reset_read = null;
++      wait_reset_end();
++
++      // up to L0 the read is served before the reset, from L1 it waits for E4
++      if (cycle <= 0) begin
++        expected_ack = read.start_edge + 2;
++        expected = addr == CSR_STATUS ? {16'h0, status_word(0, 0, 0, 0, rx_depth, ERR_BAD)} : {27'h0, ERR_BAD};
++      end else begin
++        expected_ack = reset_cycle_sample(RESET_ACK_CYCLE);
++        expected = 32'h0;
++      end
++      if (!read.done) fail($sformatf("%s: no csr_ack", what));
++      else begin
++        if (read.ack_edge != expected_ack)
++          fail($sformatf("%s: acknowledged at edge %0d, expected %0d (L1 is edge %0d)", what, read.ack_edge, expected_ack,
++                         rst_first));
++        if (addr == CSR_STATUS && cycle > 0) begin
++          if (read.rdata[31:16] !== 16'h0 || read.rdata[7:0] !== 8'h0)
++            fail($sformatf("%s: reads 0x%08h, expected 0 in bits 31:16 and 7:0", what, read.rdata));
++        end else if (read.rdata !== expected)
++          fail($sformatf("%s: reads 0x%08h, expected 0x%08h", what, read.rdata, expected));
++      end
++      pending_expect(5'h0, "after a reset");
++    endtask
++
++    task pending_reset_reads();
++      int errors_before;
++      errors_before = errors;
++      for (int cycle = -2; cycle <= 2; cycle++) begin
++        pending_reset_read(CSR_STATUS, cycle);
++        pending_reset_read(CSR_ERROR, cycle);
++      end
++      if (errors == errors_before) $display("cse_tb: reads first presented up to cycle L0 show ERROR from before the reset, from L1 on they wait for E%0d",
++               RESET_ACK_CYCLE);
 +    endtask
 +
 +    task test_pending_csr();
@@ -277,7 +387,7 @@
      task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -3505,13 +3775,20 @@
+@@ -3505,13 +3853,20 @@
          "stalls":   test_stalls();
          "b2b_free": test_back_to_back(0);
          "b2b_held": test_back_to_back(1);
