@@ -449,9 +449,13 @@ Two findings from the reading of what release 1.2 delivered were added to the gr
      - minor
      - None in the design. A property on the whole block from reset,
        ``(RESERVED_CLASS or PAYLOAD_LENGTH raised) -> ring_bank == owner``, is to prove it.
-     - Open: ``make flags-proof`` ends without an answer (no proof within 17 minutes, no
-       counterexample in 48 cycles from reset), and rejects a broken case with PAYLOAD_LENGTH two
-       cycles late at cycle 35 (record "Ring owner at the ring flags of ERROR_INFO").
+     - Closed at 2.1 by the third attempt: ``make flags-proof`` proves the property by 2-induction
+       with the invariants that its argument rests on (restore stream order, queue, ring and
+       expansion crossbar ownership) in 4 s, rejects the broken case with PAYLOAD_LENGTH two cycles
+       late at step 35, and reaches its covers from reset (record "Ring owner invariants at the ring
+       flags of ERROR_INFO"). The first two attempts, PDR on the whole block and the equivalence
+       tool's sequential job, ended without an answer (record "Ring owner at the ring flags of
+       ERROR_INFO").
    * - G7
      - The ECO stage took a congestion report that the router did not write as no overflow.
      - minor
@@ -459,3 +463,151 @@ Two findings from the reading of what release 1.2 delivered were added to the gr
        route and stops on any overflow or on a figure it cannot read.
      - ``make test-eco-overflow``: 300 gates crowded into one spot stop the stage with the figure, 12
        gates pass it. On the 1.1 database the crowded delta read overflow 48 and the 1.2 delta 0.
+
+Review of the release 2.1 change
+--------------------------------
+
+``STATUS[5]`` ERROR_PENDING as a metal-only ECO from the 2.0 spare cells (record "STATUS.ERROR_PENDING
+as a metal-only ECO on the 2.0 database") was read once before the work started, by a reader with no
+part in it who had the requirements, the change's plan, the interface specification, the register
+port's RTL, the spare cells' placement and the 1.2 ECO's stage and record. The findings below were
+fixed in the plan before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - A ``STATUS`` read presented in cycle T is at the port registers in T+1, where the read value is
+       formed, and ``ERROR`` takes a flag at the end of the cycle in which it is raised. A flag raised
+       in T reads 1 and one raised in T+1 reads 0, the same cycle as the ``status`` snapshot. The first
+       text of the plan had the bit one cycle after bits 0 to 4, so a case and a model written from it
+       fail against the RTL patch.
+     - serious
+     - The bit shows the flags raised up to and including the cycle in which the request is first
+       presented, as a read of ``ERROR`` in that request would.
+     - The ``csr`` run sweeps a stray beat from five cycles before the ``STATUS`` request to one after
+       it, with an ``ERROR`` read at each offset, and each ``STATUS[5]`` must equal that read in the read
+       and the next one; a copy with the bit registered fails exactly the swept case, a copy with it a
+       cycle early fails at the next offset (record "STATUS.ERROR_PENDING as a metal-only ECO on the
+       2.0 database", section Bench).
+   * - H2
+     - The 2.0 ECO stage destroys and reroutes each tapped net whole (an ``ERROR`` flop's output, the
+       read decode), losing its wire on M5 to M7, which the held layers reject, and changing the delay
+       to every load with no buffer allowed to mend hold.
+     - serious
+     - Each tapped net keeps its wire and gains only a branch on M2 to M4; the plan lists each tapped
+       net with its 2.0 layers and takes the local ones.
+     - ``frozen`` with V4 to V8 and M5 to M9 held passes in both ECO configurations' runs; the ECO stage
+       stops if a tapped net loses a shape (none lost, the decode net keeps its M5 wire), and the
+       timing at each of the 31 loads of the tapped nets before and after shows no hold worse (the
+       same record, section ECO stage).
+   * - H3
+     - The router of the 2.0 ECO stage moves neighbouring nets and clock trunks on any layer (82
+       neighbours at 1.2) and cannot lower its top layer on a routed database, so M5 to M9 cannot be
+       held.
+     - serious
+     - The changed nets are routed alone, from the DEF, with every other net's wire held as special
+       shapes and M4 as their top layer, and spliced into the patched DEF; ``nets_rerouted`` counts
+       the new, changed, tapped and tie nets only.
+     - ``frozen`` passes with ``nets_rerouted`` 16 against a goal of at most 20, and ``cells_added``,
+       ``cells_removed``, ``cells_moved`` and ``cells_resized`` 0; the route session held 74,426 nets.
+
+Minor points, each settled in the plan: the spare ties are tie-low cells, so an input left tied must
+be one where 0 does not control the gate (the delta ties none); the bench's run list holds the twelve
+runs that the design file allows, so the new cases join the ``csr``, ``errors`` and ``reset`` runs;
+spares and ties are dont_touch in the 2.0 database, so the patch session clears the flag while it moves
+their pins and the final session sets it again.
+
+The project's own plan of the ECO (the gates, spares, nets, layers and goals in the record) was then
+read by a reviewer with no part in it, who worked the specification's cases through the specification,
+the RTL patch and the plan, and evaluated the cone of ``csr_rdata[5]``'s D pin in the ECO'd netlist
+against the RTL term over every address (no mismatch; an evaluation, not a proof). Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - A ``STATUS`` read presented in the cycle in which ``rst_n`` first falls is acknowledged two
+       cycles later, still before the reset reaches the register port, and shows the flags from before
+       the reset (bit 5 reads 1). The case table's "0 from the first read after the reset" and the Reset
+       section did not say where "after" begins.
+     - minor
+     - The specification names the boundary: a read presented from the first edge with ``rst_n`` low
+       on reads 0, an earlier one is answered with the flags from before the reset.
+     - The ``reset`` runs present a ``STATUS`` and an ``ERROR`` read in each cycle from L0-2 to L0+2
+       around a reset with a flag set; they fail on copies with ``csr_rdata`` or ``csr_ack`` left out of
+       the port's reset and with the port's reset a cycle early.
+   * - P2
+     - 2.0 keeps the ``status[5]`` flop, D tied low, and its output still reaches bit 5 of the read data
+       through the ``STATUS`` read term, so a delta that ORs the new term in front of the register
+       equals an RTL that drops ``status[5]`` only once that flop is 0. The first delta proof, from
+       power-up, ended without an answer on that bit.
+     - minor
+     - The RTL patch ORs the new bit into the whole snapshot, as the delta does, and the plan says so.
+     - ``make metal-delta-proof``: EQUIVALENT from power-up (record "STATUS.ERROR_PENDING as a
+       metal-only ECO on the 2.0 database", section Proof of the delta).
+   * - P3
+     - Three of the plan's figures were off: the decode drives 15 ``STATUS`` bits, not 16; one distance
+       was straight-line where the others are Manhattan; the decode inverter is 14 um from c03, not 11.
+     - minor
+     - Corrected in the record; none changes the choice of cluster c03.
+     - The record.
+
+Findings of the reading of release 2.0 that joined this release's work:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The integration figures read each input's setup time from the timing report's "library setup
+       time" line, which is printed with its sign reversed, so each edge named its best input: south
+       3.2 ps stated where the model leaves 62.2 ps, west 112 ps where it leaves 59.5 ps. Releases 1.0
+       to 2.0 had the same fault.
+     - serious
+     - The setup is taken as the clock pin's time less the required time, the worst port of an edge
+       is the one with the largest setup, and the notes give the corrected figures of every release.
+     - ``make test-integration-figures`` rejects the model report with every setup sign reversed; a
+       flat timing session of the 2.0 layout finds the same worst input on each edge within 1.4 ps
+       of the model (record "Input setup sign in the integration figures").
+   * - R2
+     - ``signoff/cse.toml`` signed off the 1.06 GHz grade with the 833 ps constraints, so its power
+       (95.6 mW) was the logic's at 1.2 GHz plus the memories' at 1.06 GHz, and its drop followed.
+     - minor
+     - ``cse`` and ``cse_metal`` read ``constraints/cse_func_1060mhz.sdc`` at 943 ps with the same
+       budgets, uncertainties and derates; the hand-off SDC stays at 833 ps.
+     - Full run of ``cse`` with ``--record`` at 943 ps on the 2.0 layout: SIGNOFF PASS, setup +150.5
+       ps at SS, 88.7 mW, drop 0.554% (95.6 mW when timed at 833 ps); ``cse_metal`` recorded the same
+       way on the 2.1 layout.
+   * - R3
+     - ``eco/layout.tcl`` matched a router message code and a record quoted a router line, both the
+       tools' own messages outside ``tools/``.
+     - minor
+     - The matching is in ``tools/eco_hooks.tcl``, the lines in the tools notes, and the records say
+       in words what the router reported.
+     - ``make test-eco-overflow`` on the 2.0 database through the hook: the crowded delta stopped at
+       overflow 21, the clean one passed with 0.
+   * - R4
+     - The ring owner property behind the two surviving ``FLAGS`` mutants had no proof after two
+       attempts.
+     - minor
+     - A third attempt: the invariants that the argument rests on, asserted and proved with the
+       property by induction.
+     - See G6: proved by 2-induction (``make flags-proof``).

@@ -5,12 +5,36 @@ These notes are for the shader-core owner who places one ``cse`` block beside ea
 file. The behaviour at the ports is in the Interface specification, and the floorplan in the
 Implementation plan.
 
-The block is delivered as release 2.0, one layout that is signed off with ``core_clk`` at 833 ps (the
-1.2 GHz grade) and at 943 ps (1.06 GHz). It is a new implementation of the 1.2 function, the
-read-only register ``ERROR_INFO`` at 0x018 included (Interface specification, sections Register port
-and First error), at the outline, pin order and pin positions of releases 1.1 and 1.2, so a core placed
-with their abstract takes it unchanged. ``ID`` reads the same on every release. The timing models and
-constraints of mode ``func`` are written at 833 ps, and every figure below is at that period.
+The block is delivered as release 2.1, the 2.0 layout with one change made in metal only: ``STATUS[5]``
+ERROR_PENDING (Interface specification, section Error pending), built from six of the 2.0 spare cells
+and wired on M1 to M4 (section Release 2.1 below). It is signed off with ``core_clk`` at 833 ps (the
+1.2 GHz grade) and at 943 ps (1.06 GHz). The function is that of 1.2 with the new bit, the read-only
+register ``ERROR_INFO`` at 0x018 included (Interface specification, sections Register port and First
+error), at the outline, pin order and pin positions of releases 1.1 to 2.0, so a core placed with their
+abstract takes it unchanged. ``ID`` reads the same on every release. The timing models and constraints
+of mode ``func`` are written at 833 ps, and every figure below is at that period unless it names the
+1.06 GHz grade.
+
+Release 2.1
+-----------
+
+``STATUS[5]`` is 1 while any bit of ``ERROR`` is set. A read shows the flags raised up to and including
+the cycle in which its request is first presented, as bits 0 to 4 do. The change sits in the register
+port's read path and adds no flop, so no scan chain, clock sink or reset changes.
+
+Masks: the change keeps every cell, place, well, tap and fill cell of release 2.0, and every wire and via
+from V4 up. Only the wires and vias of 16 nets on M1 to M4 and V1 to V3 change (the six new nets, the
+old read-data net of ``csr_rdata[5]``, three tie nets of spare cluster c03, and branches added to the
+five ``ERROR`` outputs and the ``STATUS`` read decode). A core that has taped out the 2.0 base layers
+needs new masks for M1 to M4 and V1 to V3 only. The abstract is byte for byte that of 2.0.
+
+The views and the figures below come from the ECO'd database, which the ECO stage reads back from its
+DEF. Our extraction of a database read back that way puts the register clock arrivals at SS about 5.5
+ps later than on the 2.0 database (mean 236.3 ps against 230.8 ps), and so moves the models' figures by
+a few ps. The 2.0 layout read back from its own DEF gives the same 236.3 ps, so the shift comes from
+reading the DEF back and not from the change. Sign-off's own extraction, which reads the DEF, gives the
+same clock latency on both layouts (229.5 ps). We have not found which part of the database the DEF
+leaves out.
 
 Views
 -----
@@ -171,7 +195,7 @@ edge is the one with the largest S.
 
 .. figures: ports begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -187,62 +211,63 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
    * - west
      - input
      - ``wb_ready``
-     - 139.8
+     - 134.4
      - 375.0
      - 833 - 28 - 375 = 430.0
-     - 370.5
-     - 59.5
+     - 370.7
+     - 59.3
    * - west
      - output
      - ``wb_index[0]``
-     - 483.8
+     - 491.8
      - 375.0
      - 833 - 28 - 375 = 430.0
-     - 253.0
-     - 177.0
+     - 255.5
+     - 174.5
    * - east
      - input
      - ``rs_valid``
-     - 27.2
+     - 25.0
      - 470.0
      - 833 - 28 - 470 = 335.0
-     - 257.9
-     - 77.1
+     - 261.3
+     - 73.7
    * - east
      - output
      - ``sv_data[219]``
-     - 472.3
+     - 479.5
      - 470.0
      - 833 - 28 - 470 = 335.0
-     - 241.5
-     - 93.5
+     - 243.2
+     - 91.8
    * - south
      - input
      - ``cmd_warp[3]``
-     - 2.0
+     - -2.4
      - 510.0
      - 833 - 28 - 510 = 295.0
-     - 232.8
-     - 62.2
+     - 233.9
+     - 61.1
    * - south
      - output
      - ``cmd_ready``
-     - 428.4
+     - 435.7
      - 510.0
      - 833 - 28 - 510 = 295.0
-     - 197.6
-     - 97.4
+     - 199.4
+     - 95.6
 
-Model: ``cse_SS.lib``. Mean clock arrival at SS: 230.8 ps.
+Model: ``cse_SS.lib``. Mean clock arrival at SS: 236.3 ps.
 
 .. figures: ports end
 
-A flat timing session of the release layout at SS, with the sign-off run's extracted parasitics and
-the 833 ps constraints, finds the same worst input on each edge: ``wb_ready`` +40.0 ps, ``rs_valid``
+A flat timing session of the 2.0 layout at SS, with the sign-off run's extracted parasitics and the
+833 ps constraints, found the same worst input on each edge as its model: ``wb_ready`` +40.0 ps, ``rs_valid``
 +58.9 ps and ``cmd_warp[3]`` +43.6 ps (record "Input setup sign in the integration figures"). Those
 slacks are 18 to 20 ps below the headroom above, because the constraints count the budgets from the
 late clock arrival at their reference register (248.9 ps in that session) rather than from M. The
-west inputs' path from ``wb_ready`` is also the block's worst setup path at sign-off (+40.5 ps).
+west inputs' path from ``wb_ready`` is also the block's worst setup path at sign-off (+40.5 ps at 2.0,
++41.0 ps at 2.1). The 2.1 table above names the same worst inputs as 2.0's.
 
 Input headroom of earlier releases
 ++++++++++++++++++++++++++++++++++
@@ -322,7 +347,7 @@ least the hold uncertainty less the external minimum delay.
 
 .. figures: hold begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -338,15 +363,15 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
    * - west
      - input
      - ``rr_index[5]``
-     - 105.6
+     - 112.4
      - 0.0
      - at most 0 - 8 = -8.0
-     - -36.3
-     - 28.3
+     - -35.8
+     - 27.8
    * - west
      - output
      - ``wb_data[315]``
-     - 197.5
+     - 203.8
      - 0.0
      - at least 8 - 0 = 8.0
      - 55.6
@@ -354,37 +379,37 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
    * - east
      - input
      - ``rs_data[216]``
-     - 100.4
+     - 107.9
      - 0.0
      - at most 0 - 8 = -8.0
-     - -41.5
-     - 33.5
+     - -40.3
+     - 32.3
    * - east
      - output
      - ``sv_addr[5]``
-     - 204.7
+     - 211.7
      - 0.0
      - at least 8 - 0 = 8.0
-     - 62.8
-     - 54.8
+     - 63.5
+     - 55.5
    * - south
      - input
      - ``csr_wdata[13]``
-     - 104.7
+     - 112.7
      - 0.0
      - at most 0 - 8 = -8.0
-     - -37.2
-     - 29.2
+     - -35.5
+     - 27.5
    * - south
      - output
      - ``scan_out[7]``
-     - 197.0
+     - 203.5
      - 0.0
      - at least 8 - 0 = 8.0
-     - 55.1
-     - 47.1
+     - 55.3
+     - 47.3
 
-Model: ``cse_FF.lib``. Mean clock arrival at FF: 141.9 ps.
+Model: ``cse_FF.lib``. Mean clock arrival at FF: 148.2 ps.
 
 .. figures: hold end
 
@@ -403,7 +428,7 @@ the latest less the earliest arrival, each taken midway between its early and la
 
 .. figures: clock begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -419,35 +444,35 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - spread (ps)
      - model min period (ps)
    * - SS
-     - 205.5
-     - 287.5
-     - 230.7
-     - 230.8
+     - 210.2
+     - 295.0
+     - 236.3
+     - 236.3
      - 2765
-     - 218.3
-     - 248.5
-     - 30.2
-     - 792.7
+     - 223.3
+     - 253.7
+     - 30.5
+     - 796.1
    * - TT
-     - 155.1
-     - 214.7
-     - 173.4
-     - 173.4
+     - 160.2
+     - 223.5
+     - 179.2
+     - 179.2
      - 2765
-     - 164.2
-     - 184.5
+     - 169.8
+     - 190.1
      - 20.3
-     - 574.2
+     - 577.1
    * - FF
-     - 127.1
-     - 175.5
-     - 141.9
-     - 141.9
+     - 132.1
+     - 185.0
+     - 148.2
+     - 148.2
      - 2765
-     - 135.1
-     - 149.8
-     - 14.7
-     - 458.2
+     - 141.4
+     - 158.4
+     - 16.9
+     - 463.2
 
 By edge, earliest to latest arrival at the port registers (count):
 
@@ -459,17 +484,17 @@ By edge, earliest to latest arrival at the port registers (count):
      - east
      - south
    * - SS
-     - 221.4 to 243.8 (1052)
-     - 218.3 to 248.5 (1583)
-     - 220.9 to 243.6 (130)
+     - 227.1 to 250.2 (1052)
+     - 223.3 to 253.7 (1583)
+     - 226.1 to 250.3 (130)
    * - TT
-     - 166.7 to 182.4 (1052)
-     - 164.2 to 184.5 (1583)
-     - 166.2 to 182.5 (130)
+     - 172.5 to 189.9 (1052)
+     - 169.8 to 189.9 (1583)
+     - 171.6 to 190.1 (130)
    * - FF
-     - 136.6 to 149.6 (1052)
-     - 135.1 to 149.4 (1583)
-     - 135.5 to 149.8 (130)
+     - 142.7 to 158.0 (1052)
+     - 141.4 to 155.6 (1583)
+     - 141.5 to 158.4 (130)
 
 .. figures: clock end
 
@@ -490,7 +515,7 @@ changed, so the core's landing points stand.
 
 .. figures: supply begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +586,11 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
 
 .. figures: supply end
 
+The tables above are the 1.2 GHz grade's (``cse_metal_1200mhz``, 833 ps, with the memories' power
+scaled to 2.27 and 1.36 mW). The 1.06 GHz grade's run (``cse_metal``, 943 ps, 2.0 and 1.2 mW)
+gives 88.7 mW and a static drop of 0.554% (3.88 mV) at its worst rail, within the block's goal of
+1.0%.
+
 Pins and keep-out
 ~~~~~~~~~~~~~~~~~
 
@@ -569,7 +599,7 @@ abstract:
 
 .. figures: pins begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -628,7 +658,7 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
 
 .. figures: keepout begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
 
 - Die 157.248 x 186.57 um; OVERLAP outline (0 0 157.248 166.57), (0 166.57 137.248 186.57).
 - Keep-out 20 x 20 um at the northeast corner.
@@ -645,7 +675,7 @@ chain with an odd count of inversions delivers its pattern inverted.
 
 .. figures: scan begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
 
 16 chains hold 13292 flops, 830 to 831 a chain. The parity of the inversions along each chain:
 
@@ -710,172 +740,227 @@ Spare cells
 ~~~~~~~~~~~
 
 The layout carries 25 clusters of combinational spare cells for metal-only fixes, 525 gates with 75
-tie cells, about 1% of the standard cells. Every spare input is tied low through its cluster's tie
-cells and every output is open, and all of them are fixed. A fix cuts a spare's inputs from its tie net
-and routes the new logic to it on M1 to M7. The table below was generated by ``make spare-table``
-(``scripts/spare_cells.py``) from the final DEF of the release build, and ``make spare-check`` holds
-that DEF to the placement's plan.
+tie cells, about 1% of the standard cells. Every unused spare input is tied low through its cluster's
+tie cells and every unused output is open, and all of them are fixed. A fix cuts a spare's inputs from
+its tie net and routes the new logic to it. Release 2.1 used six spares of cluster c03 for
+ERROR_PENDING, each input taken off its tie net and no input left tied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - master
+     - function in release 2.1
+   * - ``spare_c03_10``
+     - NAND2x1
+     - ``error[0] | error[1]``, from the flops' inverted outputs
+   * - ``spare_c03_09``
+     - NAND2x1
+     - ``error[2] | error[3]``
+   * - ``spare_c03_12``
+     - NOR2x1
+     - no flag among bits 0 to 3
+   * - ``spare_c03_14``
+     - AOI21x1
+     - a ``STATUS`` read with a flag set, inverted
+   * - ``spare_c03_11``
+     - NOR2x1
+     - the 2.0 read data of ``csr_rdata[5]`` or the new term, inverted
+   * - ``spare_c03_03``
+     - INVx1
+     - D of ``csr_rdata[5]``
+
+The table below, of what is free in each cluster, was generated by ``make metal.spare-table``
+(``scripts/spare_cells.py`` with the ECO's mapping) from the final DEF of the release build, and
+``make metal.spare-check`` holds that DEF to the placement's plan and the used spares to the mapping.
 
 .. list-table:: Spare cells: 25 clusters, 525 cells, 75 tie cells (positions in um, lower left of the die)
    :header-rows: 1
-   :widths: 8 16 22 6 6 42
+   :widths: 8 14 20 6 6 26 20
 
    * - Cluster
      - Centre x, y
      - Extent x, y
      - Cells
      - Ties
-     - Contents
+     - Free
+     - Used by the ECO
    * - c00
      - 20.4, 23.2
      - 18.5-22.0, 21.6-24.6
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c01
      - 49.0, 22.7
      - 47.2-50.6, 21.1-24.8
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c02
      - 79.0, 23.7
      - 77.3-80.6, 22.1-25.6
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c03
      - 107.6, 22.6
      - 106.2-108.9, 20.8-24.3
      - 21
      - 3
-     - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - INVx1 x3, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI21x1 x1, AOI22x1 x1, NAND2x1 x1, NOR2x1 x1, OAI22x1 x1
+     - spare_c03_03 (INVx1), spare_c03_09 (NAND2x1), spare_c03_10 (NAND2x1), spare_c03_11 (NOR2x1), spare_c03_12 (NOR2x1), spare_c03_14 (AOI21x1)
    * - c04
      - 137.1, 22.8
      - 135.6-138.9, 21.3-24.6
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c05
      - 20.6, 58.3
      - 19.2-22.3, 56.7-59.9
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c06
      - 53.0, 57.9
      - 52.4-54.2, 56.4-59.7
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c07
      - 89.6, 58.0
      - 89.0-90.8, 55.6-60.2
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c08
      - 103.8, 58.1
      - 102.0-104.5, 55.4-61.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c09
      - 136.8, 58.5
      - 135.6-138.2, 57.0-59.7
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c10
      - 20.2, 93.7
      - 18.4-21.8, 92.6-95.3
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c11
      - 49.6, 93.3
      - 48.3-50.9, 92.1-94.5
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c12
      - 79.2, 93.4
      - 77.7-80.6, 92.1-95.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c13
      - 107.9, 92.7
      - 106.1-109.6, 91.0-94.5
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c14
      - 137.2, 93.2
      - 135.8-138.7, 92.1-94.5
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c15
      - 19.9, 128.2
      - 17.9-21.7, 127.2-129.3
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c16
      - 49.3, 128.8
      - 48.2-50.9, 127.7-130.1
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c17
      - 78.4, 127.5
      - 76.7-80.0, 125.5-129.3
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c18
      - 108.3, 128.7
      - 106.9-109.4, 127.4-130.1
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c19
      - 137.3, 129.0
      - 135.9-139.3, 127.4-130.1
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c20
      - 20.2, 163.5
      - 18.1-21.6, 162.0-165.2
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c21
      - 53.3, 163.2
      - 52.4-54.9, 160.9-165.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c22
      - 67.4, 163.4
      - 66.2-68.0, 161.5-165.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c23
      - 104.0, 163.3
      - 102.8-104.5, 161.7-165.2
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
    * - c24
      - 137.5, 163.2
      - 135.8-139.2, 161.5-165.2
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
+     - none
+
 
 Stated in the views
 ~~~~~~~~~~~~~~~~~~~
@@ -885,7 +970,7 @@ carry them:
 
 .. figures: views begin
 
-Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
 
 - cse_SS.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_SS.lib note: Early times stand in the groups with an sdf_cond.
@@ -893,8 +978,8 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
 - cse_TT.lib note: Early times stand in the groups with an sdf_cond.
 - cse_FF.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_FF.lib note: Early times stand in the groups with an sdf_cond.
-- README.txt: mean clock arrival of func SS 230.8 ps (reference -0.0 ps), TT 173.4 ps (reference -0.3 ps), FF 141.9 ps (reference -0.9 ps)
-- reference pin of the budgets: ``gen_bank[12].u_bank.read_data[12]$_DFF_P_/CLK``
+- README.txt: mean clock arrival of func SS 236.3 ps (reference -0.0 ps), TT 179.2 ps (reference +2.0 ps), FF 148.2 ps (reference +3.4 ps)
+- reference pin of the budgets: ``u_expand_xbar.gen_skid[1].data[59]$_DFF_P_/CLK``
 - case analysis: ``scan_en`` = 0
 
 .. figures: views end

@@ -197,3 +197,30 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 0
      - 15,735 um2, 61.1%; drop 0.63% (1.2 GHz)
+   * - STATUS.ERROR_PENDING as a metal-only ECO on the 2.0 database
+     - 05b438f
+     - delta and its proof, patch and route sessions on the routed 2.0 database, GDS, views
+     - +38.2 (flow, block); new paths +62.1 (833 ps), +172.1 (943 ps)
+     - 0
+     - +9.9 (FF, flow, block); new paths +64.4 (FF)
+     - 0 (16 nets)
+     - 0 (router)
+     - 15,735 um2, 61%; 0 cells added, 16 nets rerouted
+   * - Input setup sign in the integration figures
+     - ba3fb45
+     - integration figures of the 2.0 layout, flat timing session at SS
+     - +40.0 (flat, ``wb_ready``)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Ring owner invariants at the ring flags of ERROR_INFO
+     - e6246b3
+     - property proof by 2-induction (PASS), broken case rejected at step 35, covers reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
