@@ -19,3 +19,5 @@ mutants_seed12,12,"100 % (at least 85), 30 of 30 caught (3 others proved equival
 mutants_seed13,13,"96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)","100 % (at least 70), 20 of 20 caught (0 others proved equivalent)",none,,,,,
 mutants_seed14,14,"100 % (at least 85), 30 of 30 caught (1 others proved equivalent)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",none,,,,,
 mutants_seed15,15,"96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed16,16,"90 % (at least 85), 27 of 30 caught (2 others proved equivalent)","90 % (at least 70), 18 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed17,17,"93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)","95 % (at least 70), 19 of 20 caught (2 others proved equivalent)",none,,,,,
