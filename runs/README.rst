@@ -224,3 +224,12 @@ with utilization of the core. Each run has its record beside this table.
      - 
      - 
      - 
+   * - Release 2.1
+     - b7a19bb
+     - GDS, ECO, views, sign-off of cse_metal_1200mhz and cse_metal with --record (SIGNOFF PASS), own checks; cse at 943 ps and cse_1200mhz again on 2.0
+     - +41.0 (sign-off, 833 ps), +151.0 (943 ps)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0
+     - 15,735 um2, 61.1%; drop 0.63% (1.2 GHz), 0.55% (1.06 GHz)

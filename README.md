@@ -4,101 +4,107 @@ The context save engine (`cse`) sits beside the vector register file of a GPU sh
 preemption trap it saves the outgoing warp's vector registers (32 lanes of 32 bits) to memory in
 compressed form, classing each register as zero, uniform or packed and keeping only its nonzero words,
 and then restores the incoming warp's registers in order. The block is implemented flat on ASAP7 with
-16 two-port staging macros and two descriptor macros. Release 2.0 is one layout for two grades: the
-specification's 1.06 GHz (`core_clk` at 943 ps, configuration `cse`) and the shader core's 1.2 GHz
-bin (833 ps, configuration `cse_1200mhz`), at the outline, pin order, pin positions and LEF of
-releases 1.1 and 1.2.
+16 two-port staging macros and two descriptor macros. One layout serves two grades: the specification's
+1.06 GHz (`core_clk` at 943 ps) and the shader core's 1.2 GHz bin (833 ps).
+
+Release 2.1 is the 2.0 layout with one change in metal only: `STATUS[5]` ERROR_PENDING (interface
+specification, section Error pending), built from six of the 2.0 spare cells and wired on M1 to M4. Its
+cells, places, wells, taps, fill and every wire and via from V4 up are those of 2.0, and so are the
+outline, pins and LEF. It is signed off as `cse_metal_1200mhz` (833 ps) and `cse_metal` (943 ps); the
+2.0 layout itself stays signed off as `cse_1200mhz` and `cse`.
 
 ![layout](doc/layout_small.png)
 
-Release 2.0 is signed off at both grades. Full sign-off runs of `cse_1200mhz` and `cse` with
-`--record` on the release layout, the build of commit 57d8c28, each ended in
-**SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable, since
-they wrote the record), and every own check on that layout passed.
+Release 2.1 is signed off at both grades. Full sign-off runs of `cse_metal_1200mhz` and `cse_metal`
+with `--record` on the release layout, the ECO'd build of b7a19bb, each ended in **SIGNOFF PASS** (29
+passed; antenna, rebuilt, levels, faults and record not applicable), with no cell added, removed, moved
+or resized and 16 nets rerouted, and every own check on that layout passed. `make signoff` from a clean clone of b7a19bb, with an empty
+HOME and only the installed tools, rebuilt 2.0 and the ECO with final DEFs and LEF byte-equal to the
+record runs' and ended in SIGNOFF PASS for `cse_metal_1200mhz` with record 19 of 19; its run of
+`cse_metal` was killed by the kernel for want of memory, beside other work of ours, and was not run
+again, so that configuration's clean-clone run is still open (section Releases).
 
-`make signoff` from a clean clone of 57d8c28, with an empty HOME and only the installed tools, ended
-in SIGNOFF PASS for both configurations with the recorded figures matched (record 19 of 19 each), and
-its final DEF equals that of the record runs byte for byte (record "Release 2.0").
+The 2.0 layout stays signed off from the same sources: in this release's work `cse` was recorded again
+at 943 ps (SIGNOFF PASS, 28 passed) and `cse_1200mhz` run again in full (SIGNOFF PASS, 29 passed, record
+19 of 19), and the base's own checks passed 11 of 11 (record "Release 2.1").
 
 ## Targets and results
 
-Each figure names its run. "Record runs" are the full sign-off runs with `--record` of both
-configurations on the release layout (`make signoff-run-cse_1200mhz RECORD=1` and `make
-signoff-run-cse RECORD=1`), whose figures are in `runs/signoff.csv`. Figures that rest on the SRAM
-macros' typical-only views are estimates.
-
-Both configurations time the one layout with the 833 ps constraints of `constraints/`, so their timing
-figures are the same, and a layout that meets 833 ps meets the specification's 943 ps. They differ in
-the period they allow and in the memory power of the static drop (2.27 and 1.36 mW a macro at 1.2 GHz,
-2.0 and 1.2 mW at 1.06 GHz).
+Each figure names its run. "Record runs" are the full sign-off runs with `--record` of
+`cse_metal_1200mhz` and `cse_metal` on the release layout (`make metal.signoff-run-NAME RECORD=1`),
+whose figures are in `runs/signoff.csv`. Figures that rest on the SRAM macros' typical-only views are
+estimates. Where the two grades differ, both are given.
 
 | target (specification) | measured | run |
 |---|---|---|
-| `core_clk`, `func` mode: 833 ps (`cse_1200mhz`), 943 ps (`cse`); setup at SS with 5% OCV and 28 ps uncertainty | timed at 833 ps: +40.5 ps at SS, +115.6 ps at TT, +151.7 ps at FF | record runs, sign-off slack |
-| hold at SS and FF, 8 ps uncertainty | +26.3 ps at SS, +19.1 ps at TT, +9.6 ps at FF | record runs, sign-off slack |
-| `shift` mode, scan shift at 100 MHz, full scan | setup +7.94 ns, hold +9.6 ps; 16 chains flush on the final netlist | record runs; `make final-checks` (scan shift) |
+| `core_clk`, `func` mode: 833 ps (`cse_metal_1200mhz`), 943 ps (`cse_metal`); setup at SS with 5% OCV and 28 ps uncertainty | +41.0 ps at SS, +115.7 ps at TT, +151.4 ps at FF at 833 ps; +151.0 ps at SS, +225.7 ps at TT, +261.4 ps at FF at 943 ps | record runs, sign-off slack |
+| hold at SS and FF, 8 ps uncertainty | +26.8 ps at SS, +19.1 ps at TT, +9.6 ps at FF (both grades) | record runs, sign-off slack |
+| timing of the ECO'd layout within 2% of the period of 2.0's, setup at SS and hold at FF | setup +41.0 against +40.5 ps (833 ps) and +151.0 against +150.5 ps (943 ps); hold +9.6 against +9.6 ps | record runs against those of 2.0 (`runs/signoff.csv` at 57d8c28 and the `cse` record at 943 ps) |
+| the ECO's new paths | setup +62.1 ps at SS and hold +64.4 ps at FF at 833 ps; setup +172.1 ps at 943 ps | `make metal-paths` (the flow's extraction) |
+| `shift` mode, scan shift at 100 MHz, full scan | setup +7.95 ns, hold +9.6 ps; 16 chains of 830 to 831 flops flush on the final netlist, as at 2.0 | record runs; `make metal.final-checks` (scan shift) |
 | corners: setup at SS, hold at SS and FF | both modes timed at SS, TT and FF; corners passed | record runs, sign-off corners |
-| port budgets: west 375 ps, east 470 ps, south 510 ps, as absolute times | headroom at SS in the timing models, input / output: west 112 / 177 ps, east 54 / 94 ps, south 3 / 97 ps (table in the integration notes) | record run of `cse_1200mhz`, integration figures |
+| metal-only change: cells, places, base layers, clock tree, V4 to V8 and M5 to M9 as at 2.0 | `frozen` 17 of 17: cells added, removed, moved and resized 0, 16 nets rerouted (goal at most 20) | record runs, sign-off frozen and goals |
+| port budgets: west 375 ps, east 470 ps, south 510 ps, as absolute times | headroom at SS in the timing models at 833 ps, input / output: west 59 / 175 ps, east 74 / 92 ps, south 61 / 96 ps (table in the integration notes, from the ECO'd database, whose read-back moves the clock arrivals by about 5.5 ps); the input figures of releases 1.0 to 2.0 were stated with the setup time's sign reversed | record run of `cse_metal_1200mhz`, integration figures; record "Input setup sign in the integration figures" |
 | throughput, one register every 2 cycles both ways | save 2.0, restore 2.0 cycles a register | record runs, sign-off bench |
 | save latency at most 7 cycles, restore at most 6 | 6 and 3 | same |
-| one-cycle path, bank read register through the expansion crossbar to the lane register | +87.7 ps at SS (`gen_bank[5]` read data to `lane_data[368]`) | `make final-figures` (the flow's extraction) |
-| outline 1:1 to 1.3:1, frozen at 1.0 | die 157.248 x 186.57 um (29,338 um2, 1.19:1), 61.1% final; LEF equal to that of 1.2 | record runs, sign-off goals; views |
-| keep-out 20 x 20 um at the northeast corner, only M7 crosses it | no cell, macro or pin in it; routing blocked on every layer but M7; cut out of the abstract | `make final-checks` (placement check); views |
-| M1 to M7 for signals, M8 and M9 for supply | no net above M7; supply on M8 and M9 | record runs, sign-off routing |
-| static drop at most 2% per rail | `cse_1200mhz`: 0.626% (VSS, 4.38 mV) at 100.2 mW; `cse`: 0.585% at 95.6 mW (estimates) | record runs, sign-off ir and power |
-| the block's own share: at most 1.0% per rail (goal in both configurations) | 0.626% and 0.585% | record runs, sign-off goals |
-| SLVT at most 25% of cells | 3.2% | `make final-checks` (SLVT share) |
-| clock gating throughout | 11,774 of 13,292 flip-flops (88.6%) behind 84 clock gates; 32 of 34 memory clock pins gated | `make final-figures` |
-| clock tree | latency 229 ps, skew 37 ps, port registers within 17 ps of the mean (func, SS) | record runs, sign-off clocks |
-| about 50,000 cells and 18 SRAM macros | 50,218 cells after synthesis (50,167 logic cells by sign-off's count, under the locked ceiling of 150,000), 72,464 placed with 525 spare cells and 75 ties; 16 staging and 2 descriptor macros | record runs, sign-off size |
-| DRC and LVS | 0 violations on the 61 of 304 windows that the sign-off's deck runs (85,398 markers of 13 rules that stock blocks break too are not judged); LVS passed; router 0 violations | record runs, sign-off drc, lvs, routing |
-| equivalence | final netlist equal to the synthesis netlist; RTL equal to the final netlist, 119 of 43,432 points on random cycles (the formatter's `descriptor_words`, as at 1.1) | record runs, sign-off equiv and rtl |
-| coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20 | record runs, sign-off coverage and mutants |
-| CI | `make ci` passed 15 of 15 steps in 23.5 minutes from a clean clone of 7fe6374 with an empty HOME, beside two sign-off runs on the same machine | commit 7fe6374 |
+| outline 1:1 to 1.3:1, frozen at 1.0 | die 157.248 x 186.57 um (29,338 um2, 1.19:1), 61.1% final; LEF equal to that of 2.0 byte for byte | record runs, sign-off goals; views |
+| keep-out 20 x 20 um at the northeast corner, only M7 crosses it | no cell, macro or pin in it; routing blocked on every layer but M7; cut out of the abstract | `make metal.final-checks` (placement check); views |
+| M1 to M7 for signals, M8 and M9 for supply | no net above M7; supply on M8 and M9; the ECO's wires on M1 to M4 | record runs, sign-off routing; ECO stage |
+| static drop at most 2% per rail, the block's own goal 1.0% | `cse_metal_1200mhz`: 0.626% (VSS, 4.38 mV) at 100.2 mW; `cse_metal`: 0.554% (3.88 mV) at 88.7 mW (estimates) | record runs, sign-off ir, power and goals |
+| SLVT at most 25% of cells | 3.2% | `make metal.final-checks` (SLVT share) |
+| clock tree | latency 229 ps, skew 37 ps, port registers within 26 ps of the mean (func, SS) | record runs, sign-off clocks |
+| about 50,000 cells and 18 SRAM macros | 50,224 cells in the reference netlist (the 2.0 synthesis with the six spares of the delta), 72,464 placed as at 2.0 with 525 spare cells, 6 of them now used, and 75 ties | record runs, sign-off size |
+| DRC and LVS | 0 violations on the windows that the sign-off's deck runs (85,398 markers of rules that stock blocks break too are not judged); LVS passed; router 0 violations | record runs, sign-off drc, lvs, routing |
+| equivalence | final netlist equal to the reference netlist; RTL equal to the final netlist, 119 of 43,432 points on random cycles (the formatter's `descriptor_words`, as at 1.1); the delta-applied netlist proved equal to the patched RTL by the equivalence tool | record runs, sign-off equiv and rtl; `make metal-delta-proof` |
+| coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20; the new assign had two mutants in extra draws, both caught, the changed `STATUS` case item none (open) | record runs; extra draws in `runs/021-mutant-draws.csv` |
+| CI | `make ci` passed 16 of 16 steps in 20 minutes from a clean clone of 6cec6e4 with an empty HOME, beside sign-off runs on the same machine | commit 6cec6e4 |
 
 ## Status
 
-Closed in release 2.0:
-- The 1.2 function in the RTL: the `ERROR_INFO` unit folded into `rtl/` as it was proved at 1.2, the
-  1.2 testbench and reference model from the lock, and the 1.2 patches, delta rules and `cse_eco`
-  configuration off main (1.2 rebuilds from e0ab08a).
-- `core_clk` at 833 ps in the `func` constraints, `design.json` and the bench; both sign-off
-  configurations judge the one design and layout, and `make signoff` runs both.
-- The timing plan (record "Timing plan of the 1.2 GHz grade"): the 1.1 layout timed at 833 ps fails
-  187 endpoints (worst -63.3 ps), and a new implementation of the unchanged RTL at 833 ps meets every
-  class, so no RTL change was made for timing and every cycle rule of the specification stands as at
-  1.2. There was therefore no RTL change to review beyond the fold of the 1.2 patch.
-- Closure (record "Closure of the 1.2 GHz grade"): spare cells, cells kept off the banks' pin corners,
-  repair to a 20 ps setup margin and held-back shares of 15% on M2, 20% on M3 and none on M4, for a
-  global route with no gcell edge over its adjusted capacity and a detailed route with no violation.
-- Spare cells: 25 clusters of 21 combinational gates (525 cells, about 1%) with 75 tie cells, fixed
-  before detailed placement on free sites found by query, checked on the final DEF (`make
-  spare-check`) and listed in the integration notes.
-- Views from the 2.0 database (GDS, LEF, Liberty of `func` at SS, TT and FF and of `shift` at SS and
-  FF, netlist, SPEF, SDC at 833 ps), each read back by its consumer. The LEF equals that of 1.2, byte
-  for byte, so no pin moved.
-- The ECO stage stays as the method for the next ECO on the 2.0 database, and now reads the router's
-  own overflow figure and stops on any overflow (`make test-eco-overflow`: 300 crowded gates stopped
-  it with overflow 48 on the 1.1 database).
-- The review of the grade's plan (G1 to G7 in the review table), each with its run.
+Closed in release 2.1:
+- `STATUS[5]` ERROR_PENDING in the interface specification (section Error pending, with the outcome
+  of every case and the reset boundary of register requests), the RTL, model and testbench patches in
+  `eco/`, and directed cases inside the `csr`, `errors` and `reset` runs, among them the flag swept
+  around the request (review H1) and reads presented around a reset (P1).
+- The delta: six gates synthesized onto the spare masters, mapped onto six spares of cluster c03,
+  applied to the 2.0 synthesized netlist and proved equal to the patched RTL before the release's
+  layout was signed off.
+- The ECO stage on the routed 2.0 database (record "STATUS.ERROR_PENDING as a metal-only ECO on the 2.0
+  database"): every other net held as special wiring, the 16 changed nets routed on M2 to M4 and
+  spliced into the patched DEF, tapped nets keeping their wire (H2, H3); no overflow, no router
+  violation, no cell added, moved or resized; the spare check with the used spares and a broken case.
+- Both grades signed off at their own period: `cse` and `cse_metal` read constraints at 943 ps (R2),
+  and `cse` was recorded again on the 2.0 layout (SIGNOFF PASS, 88.7 mW, drop 0.554%).
+- The integration notes' input headroom read with the setup time's sign (R1): west 59.5, east 77.1,
+  south 62.2 ps at 2.0, where 112, 54 and 3 were stated; the corrected figures of releases 1.0 to 2.0
+  are in the notes (record "Input setup sign in the integration figures").
+- The tools' own messages moved into `tools/` (R3).
+- The ring owner property at the ring flags of `ERROR_INFO` proved by 2-induction with its invariants
+  (R4, record "Ring owner invariants at the ring flags of ERROR_INFO"), so the two hand-written `FLAGS`
+  mutants are shown to change no output; `make flags-proof` passes.
 
 Open:
-- The two surviving hand-written mutants of `FLAGS` (the ring owner's terms of RESERVED_CLASS and
-  PAYLOAD_LENGTH): the property proof on the whole block ended without an answer (17 minutes, no
-  counterexample in 48 cycles from reset), so that no input sequence shows them is still not proved,
-  and `make flags-proof` fails (record "Ring owner at the ring flags of ERROR_INFO").
-- South inputs keep 3.2 ps of headroom in the SS timing model (`csr_wdata[5]`, 291.8 of 295 ps), which
-  sign-off's own setup check passes with more. A core that times the block by its model has little
-  room there.
-- The held-back shares of global route came from five settings tried on one database, and the router's
-  own estimate of the die above what detailed routing can fill is about 12% (10.8% at 1.1). Detailed
-  routing ended clean.
+- The clean-clone `make signoff` of b7a19bb lost its `cse_metal` run to the kernel's memory limit (see
+  Releases); that run is to be repeated. Its record run on the same layout passed.
+- The changed `STATUS` case item of the RTL patch had no mutant in the sign-off command's default draw
+  and seeds 1 to 17 (`runs/021-mutant-draws.csv`). A hand-made copy with the bit forced to 0 fails
+  the bench, but that is no draw of the command.
+- The delta's proof ran after the first route session rather than before any layout work, and the
+  slack of the new paths was measured, not estimated, in the plan.
+- The router put one M2 patch on the decode net away from its branch.
 - Hold at FF is +9.6 ps, above the 6 ps floor that the block keeps for integration, which no core-level
   run of this block has measured.
-- No spare cell has yet been used by an ECO. Each tie cell holds up to 16 spare inputs, which the
-  repair warns about and leaves as they are.
-- CI takes about 23 minutes on a loaded machine against an aim of 20; its two lanes were not timed on
-  an idle one.
+- The held-back shares of the 2.0 global route came from five settings tried on one database, and the
+  router's own estimate of the die above what detailed routing can fill is about 12%.
+- Each tie cell holds up to 16 spare inputs, which the repair warns about and leaves as they are.
+- CI takes about 20 minutes on a loaded machine; it was not timed on an idle one. Its last local run
+  was on 6cec6e4, before the bench's cases around a reset.
+- `make signoff-base` was not run again as one command on the release commit; its parts were (the two
+  base sign-off runs and the base's own checks, record "Release 2.1").
+- Our own extraction of the ECO'd database, which is read back from its DEF, puts the register clock
+  arrivals about 5.5 ps later than on the 2.0 database, also for the 2.0 DEF read back the same way,
+  so the 2.1 timing models and integration tables differ from 2.0's by a few ps; sign-off's extraction
+  gives the same latency on both. What the DEF leaves out was not found.
 - The drop is static and estimated with the memories' Liberty and the specification's memory power;
   dynamic drop and current density are not analysed. The SRAM macros have typical views only.
 - Unchanged from 1.2: bench limits (restore timing bound one edge above the design, ring-fill rule in
@@ -115,70 +121,86 @@ Open:
 | 1.1 | 506465e | supply grid for a static drop of 0.57% (1.97% at 1.0), hold repair to 6 ps on the routed layout, `shift` timing models; RTL, constraints, outline, pin order and M9 straps as at 1.0 |
 | 1.2 | e0ab08a | `ERROR_INFO` at 0x018 as a functional ECO on the routed 1.1 layout (99 cells, none of the 1.1 cells moved), with its own sign-off configuration `cse_eco`; outline, pins and LEF as at 1.1 |
 | 2.0 | 57d8c28 | one layout signed off at 1.2 GHz (833 ps) and at 1.06 GHz (943 ps): a new implementation of the 1.2 RTL, spare cells, the flow's closure settings; outline, pins and LEF as at 1.2 |
+| 2.1 | b7a19bb | `STATUS[5]` ERROR_PENDING as a metal-only ECO on the routed 2.0 layout: six spare cells, 16 nets rerouted on M1 to M4, no cell added, moved or removed; signed off as `cse_metal_1200mhz` and `cse_metal`; `cse` now times the 1.06 GHz grade at 943 ps |
 
 Each release rebuilds from a clean clone of its commit: `git checkout 9a07139 && make signoff` rebuilds
 1.0, `git checkout 506465e && make signoff` rebuilds 1.1, `git checkout e0ab08a && make signoff`
-rebuilds 1.2 (the 1.1 flow and the ECO, signed off as `cse_eco`), and `make signoff` at 57d8c28 or
-later rebuilds 2.0. The lock of 2.0 differs from that of 1.2, so 1.2 rebuilds only in a clone of its
-own.
+rebuilds 1.2 (the 1.1 flow and the ECO, signed off as `cse_eco`), `git checkout 57d8c28 && make
+signoff` rebuilds 2.0 as it was released, and `make signoff` at b7a19bb or later rebuilds 2.1
+(the 2.0 flow and the metal-only ECO). At 2.1, `make signoff-base` signs off the 2.0 layout alone under
+`cse_1200mhz` and `cse`, the latter now at 943 ps. The locks of 2.0 and 1.2 differ, so 1.2 rebuilds
+only in a clone of its own.
 
-Release 2.0 is commit 57d8c28. A clean clone of it, with an empty HOME and only the installed tools,
-ran `make signoff` in 85 minutes (flow at four threads, the two sign-off runs side by side at eight
-jobs each):
+Release 2.1 is commit b7a19bb. A clean clone of it, with an empty HOME and only the installed tools,
+ran `make signoff` in 93 minutes (the 2.0 flow 15, the ECO's steps 7, the views 3.5, the two sign-off
+runs side by side 60, own checks 7). Its 2.0 DEF, ECO'd DEF and LEF equal those of the record runs byte
+for byte:
 
 ```
-PASS gds (1007 s)
-PASS signoff-views (229 s)
-PASS signoff-runs (3166 s)
-PASS final-scan-sim (11 s)
-PASS final-x-sim (8 s)
-PASS final-vt-share (1 s)
-PASS final-check-placement (210 s)
-PASS final-pin-order (2 s)
-PASS final-figures (52 s)
-PASS final-integration-figures (77 s)
-PASS test-view-read-back (41 s)
-PASS test-integration-figures (1 s)
-PASS test-final-pin-order (4 s)
-PASS final-spare-cells (8 s)
-14 passed, 0 failed or open
-SIGNOFF PASS cse_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+PASS gds (884 s)
+PASS metal-src (0 s)
+PASS metal-delta (12 s)
+PASS metal-synth (4 s)
+PASS metal-delta-proof (98 s)
+PASS metal-layout (93 s)
+PASS metal-gds (144 s)
+PASS metal-picture (19 s)
+PASS metal-paths (62 s)
+PASS metal.signoff-views (207 s)
+FAIL metal.signoff-runs (3624 s), SIGNOFF PASS, log build/cse_metal/signoff_logs/metal.signoff-runs.log
+PASS metal.final-scan-sim (13 s)
+PASS metal.final-x-sim (12 s)
+PASS metal.final-vt-share (2 s)
+PASS metal.final-check-placement (196 s)
+PASS metal.final-pin-order (2 s)
+PASS metal.final-figures (43 s)
+PASS metal.final-integration-figures (66 s)
+PASS metal.test-view-read-back (41 s)
+PASS metal.test-integration-figures (22 s)
+PASS metal.test-final-pin-order (4 s)
+PASS metal.final-spare-cells (17 s)
+21 passed, 1 failed or open
+SIGNOFF PASS cse_metal_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-Both runs' goals passed 8 of 8 and record 19 of 19. The record "Release 2.0" gives the record runs'
-figures. The commits after 57d8c28 change only documents and records.
+`cse_metal_1200mhz` matched its record (19 of 19) and goals (13 of 13). The run of `cse_metal` beside it
+was killed by the kernel for want of memory 21 minutes in, while our own checks of the 2.0 build ran on
+the same machine, so the clean-clone sign-off of `cse_metal` is still to be repeated; its record run
+on the same layout passed (record "Release 2.1").
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants of `cse_1200mhz`; the flow through placement with its checks; equivalence of the placed netlist to the RTL; the early sign-off run on the placed layout; the placement, SLVT, granule, scan-shift, reset, pin-order, route-overflow, figure and spare-cell checks with their broken cases; it runs in two lanes side by side and ends with a line of passed and failed steps |
-| `make gds` | the flow from RTL to the merged GDS in `build/cse/final`; global route stops the flow while any gcell edge is over capacity |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants of `cse_metal_1200mhz` (the delivered design); the 2.0 flow through placement with its checks; equivalence of the placed netlist to the RTL; the ECO's delta mapped from the placed database and proved against the patched RTL; the early sign-off run on the placed layout; the placement, SLVT, granule, scan-shift, reset, pin-order, route-overflow, figure and spare-cell checks with their broken cases; it runs in two lanes side by side and ends with a line of passed and failed steps |
+| `make gds` | the 2.0 flow from RTL to the merged GDS in `build/cse/final`; global route stops the flow while any gcell edge is over capacity |
+| `make signoff` | release 2.1: the 2.0 flow to GDS, the ECO's patched sources, its delta and the delta's proof, the ECO stage, the views of the ECO'd layout, every sign-off check of `signoff/cse_metal_1200mhz.toml` and `signoff/cse_metal.toml`, and the own checks on the ECO'd layout, each with a line in `build/cse_metal/signoff_summary.txt`; only SIGNOFF PASS of both passes |
+| `make signoff-base` | release 2.0 on the same commit: the flow to GDS, the views, `signoff/cse_1200mhz.toml` and `signoff/cse.toml`, and the own checks, summary in `build/cse/signoff_summary.txt` |
+| `make metal-layout` | the metal-only ECO stage on the routed 2.0 database into `build/cse_metal/final` (patch, route with every other net held, splice, final database and reports); `metal-delta`, `metal-delta-proof`, `metal-gds`, `metal-picture` and `metal-paths` are its other steps, and `metal-delta-signoff` runs the sign-off's equivalence checks on the delta-applied netlist |
+| `make metal.TARGET` | any target below on the ECO's build (`build/cse_metal`), with its patched RTL and used spares |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDC), each read back by the tool that consumes it |
-| `make signoff` | release 2.0: the flow to GDS, the views, every sign-off check of `signoff/cse_1200mhz.toml` and of `signoff/cse.toml`, and the own checks, each with a line in `build/cse/signoff_summary.txt`; only SIGNOFF PASS of both passes |
 | `make signoff-run-NAME` | one full sign-off run of configuration NAME on the built layout (`RECORD=1` records its figures) |
-| `make eco-layout ECO_DELTA=FILE` | a functional ECO: the delta of `scripts/eco_delta.py` placed and routed on the routed database into `build/cse_eco/final`; `make test-eco-overflow` checks its overflow gate |
+| `make eco-layout ECO_DELTA=FILE` | a functional ECO that adds cells: the delta of `scripts/eco_delta.py` placed and routed on the routed database into `build/cse_eco/final`; `make test-eco-overflow` checks its overflow gate |
 | `make ir-map` | maps of the static drop of both rails on a build, with its sign-off run's power, and the split of the drop at each rail's worst point |
 | `make final-checks` | the own checks on an existing final layout: scan shift through all 16 chains and the four-state reset run on the final netlist, SLVT share, floorplan and scan check, pin order, spare cells, the README and integration figures, and the view read-back tests |
-| `make flags-proof` | the property proof of the ring owner at `ERROR_INFO`'s ring flags; it ends without an answer today and fails |
+| `make flags-proof` | the property proof of the ring owner at `ERROR_INFO`'s ring flags, by induction with its invariants, and the broken case it must reject |
 
 The project needs the installed tools listed in `tools/README.rst` (synthesis, layout, simulator and
 equivalence checker, each with the step it runs), OpenROAD and KLayout for pictures, the drop maps,
-the GDS merge and the GDS read-back, Verilator, SymbiYosys for the property proof, and the machine's
-`signoff` command, which is the project's sign-off. `build/` is the build folder; it may be a link to
-a larger disk. The flow runs at four threads (`THREADS`), and its results repeat at that count; a
-sign-off run takes eight jobs (`SIGNOFF_JOBS`).
+the GDS merge and the GDS read-back, Verilator, SymbiYosys with Yices for the property proof, `patch`,
+and the machine's `signoff` command, which is the project's sign-off. `build/` is the build folder; it
+may be a link to a larger disk. The flow runs at four threads (`THREADS`), and its results repeat at
+that count; a sign-off run takes eight jobs (`SIGNOFF_JOBS`).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file, `rtl/files.f` in compile order |
+| `rtl/` | the RTL of 2.0, one module per file, `rtl/files.f` in compile order |
 | `tb/`, `model/` | the testbench, its SRAM models and the reference model, as locked |
-| `constraints/` | SDC of the modes `func` and `shift` |
+| `constraints/` | SDC of the modes `func` (833 ps, and 943 ps for the 1.06 GHz configurations) and `shift` |
 | `flow/` | the layout flow, one script per stage, with `flow/settings.tcl`, the spare cells and the views' read-back |
-| `eco/` | the functional ECO stage on a routed database and its make rules |
+| `eco/` | the release 2.1 ECO (patches of the RTL, model and testbench, the delta's source and ports, its stages and make rules) and the functional ECO stage |
 | `tools/` | everything specific to the four main tools |
 | `scripts/` | the project's own checks and the flow's small programs |
 | `signoff/` | the sign-off configurations and their locked limits |
