@@ -291,11 +291,12 @@ signoff-views:
 	@test -f $(BUILD)/final/done || { echo "no final stage in $(BUILD)"; exit 1; }
 	$(MAKE) --no-print-directory views
 
-# RECORD=1 writes the figures of runs/signoff.csv. The two configurations run side by side, which took
-# up to 30 GB of memory together.
+# RECORD=1 writes the figures of runs/signoff.csv. The two configurations run one after the other: a
+# single run peaked at about 25 GB (11 GB in the command itself and eight timing jobs of 1.8 GB), and two
+# side by side ran out of the machine's 47 GB.
 signoff-run: signoff-run-$(GRADE)
 signoff-runs:
-	$(MAKE) --no-print-directory -j 2 -k $(addprefix signoff-run-,$(SIGNOFF_NAMES)) > $(BUILD)/signoff_runs.log 2>&1; \
+	$(MAKE) --no-print-directory -j 1 -k $(addprefix signoff-run-,$(SIGNOFF_NAMES)) > $(BUILD)/signoff_runs.log 2>&1; \
 	    status=$$?; grep -h -E "^(SIGNOFF|PASS  (goals|record)|FAIL)" $(foreach name,$(SIGNOFF_NAMES),$(call signoff_out,$(name)).log); \
 	    exit $$status
 
