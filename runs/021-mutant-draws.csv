@@ -21,3 +21,12 @@ mutants_seed14,14,"100 % (at least 85), 30 of 30 caught (1 others proved equival
 mutants_seed15,15,"96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",none,,,,,
 mutants_seed16,16,"90 % (at least 85), 27 of 30 caught (2 others proved equivalent)","90 % (at least 70), 18 of 20 caught (0 others proved equivalent)",none,,,,,
 mutants_seed17,17,"93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)","95 % (at least 70), 19 of 20 caught (2 others proved equivalent)",none,,,,,
+mutants_seed18,18,"93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)","90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)",none,,,,,
+mutants_seed19,19,"96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed20,20,"100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed21,21,"96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)","95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)",none,,,,,
+mutants_seed22,22,"96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed23,23,"93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)","100 % (at least 70), 20 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed24,24,"96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)","90 % (at least 70), 18 of 20 caught (1 others proved equivalent)",none,,,,,
+mutants_seed25,25,"93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed26,26,"86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",none,,,,,
