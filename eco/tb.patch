@@ -1,14 +1,34 @@
 --- a/tb/cse_bench_pkg.sv
 +++ b/tb/cse_bench_pkg.sv
-@@ -201,6 +201,7 @@
+@@ -55,6 +55,7 @@
+     longint          fill_words;
+     int              words_taken;
+     int              payload_seen;
++    int              payload_bursts;   // payload beats with sv_first
+     int              table_seen;
+     bit              header_seen;
+     longint          header_edge = -1;
+@@ -201,6 +202,11 @@
      bench_cmd src_q[$];
      csr_op    csr_q[$];
      csr_op    csr_cur;
 +    csr_op    reset_read;   // a read held across a reset, outside the queue
++    bit       sv_marks_quiet = 0;
++    bit       wb_index_quiet = 0;
++    bit       rr_watch = 0;
++    bit       rr_ready_at[longint];   // while rr_watch is set
      int       next_id = 0;
      longint   last_progress = 0;
      longint   cmd_gap_until = 0;
-@@ -1044,6 +1045,7 @@
+@@ -614,6 +620,7 @@
+       case (pick_kind)
+         1: begin
+           pick.payload_seen++;
++          if (first) pick.payload_bursts++;
+           if (pick.payload_seen == pick.image.payload.size() && !last)
+             fail($sformatf("save %0d: last payload beat %0d without sv_last", pick.id, pick.payload_seen - 1));
+         end
+@@ -1044,6 +1051,7 @@
        if (!ignore) check_cmd_ready_rule(e);
  
        if (reset_low_at(e) && !reset_low_at(e - 1)) drop_everything();
@@ -16,7 +36,16 @@
        if (e == rst_first + rst_length) first_cycle_inputs = {cmd_valid, csr_req, rr_valid, rs_valid, sv_credit};
  
        if (reset_quiet_at(e)) begin
-@@ -1062,7 +1064,7 @@
+@@ -1054,6 +1062,8 @@
+       end
+       if (!ignore && csr_ack !== 1'b1 && csr_rdata !== 32'h0)
+         fail($sformatf("csr_rdata 0x%08h without csr_ack", csr_rdata));
++      check_idle_marks(e);
++      if (rr_watch) rr_ready_at[e] = (rr_ready === 1'b1);
+ 
+       if (!ignore) begin
+         sample_register_port(e);
+@@ -1062,7 +1072,7 @@
          sample_save_stream(e);
          apply_write_early();
          sample_command(e);
@@ -25,7 +54,7 @@
          if (cmd_done === 1'b1) begin
            last_progress = e;
            if (engine_q.size() == 0) fail("cmd_done with no command in the engine");
-@@ -1693,7 +1695,11 @@
+@@ -1693,7 +1703,11 @@
        foreach (credit_force[i]) if (credit_force[i] == e + 1) sv_credit = 1'b1;
  
        // register port
@@ -38,7 +67,7 @@
          csr_req = 1'b0;
        end else begin
          if (status_poll && csr_cur == null && csr_q.size() == 0 && (engine_q.size() > 0 || cmd_cur != null)) begin
-@@ -3497,6 +3503,348 @@
+@@ -3497,6 +3511,458 @@
        if (info_reads_judged == 0) fail("bench: no ERROR_INFO read was judged against its sources");
      endtask
  
@@ -384,10 +413,120 @@
 +      $display("cse_tb: %0d idle STATUS reads judged against ERROR", pending_reads);
 +    endtask
 +
++    // IDLE MARKS AFTER A RESET
++    // From edge L3 on, sampled one edge later, sv_first, sv_last and sv_addr stay 0 until the first save
++    // stream beat and wb_index until the first write-back beat (Interface specification, section Reset).
++    function void check_idle_marks(longint e);
++      if (e == rst_first + 3) begin
++        sv_marks_quiet = 1;
++        wb_index_quiet = 1;
++      end
++      if (sv_valid === 1'b1) sv_marks_quiet = 0;
++      if (wb_valid === 1'b1) wb_index_quiet = 0;
++      // one report for each reset
++      if (sv_marks_quiet && (sv_first !== 1'b0 || sv_last !== 1'b0 || sv_addr !== 40'h0)) begin
++        fail($sformatf("sv_first %b, sv_last %b, sv_addr 0x%010h before the first save beat after a reset", sv_first,
++                       sv_last, sv_addr));
++        sv_marks_quiet = 0;
++      end
++      if (wb_index_quiet && wb_index !== 8'h0) begin
++        fail($sformatf("wb_index 0x%02h before the first write-back beat after a reset", wb_index));
++        wb_index_quiet = 0;
++      end
++    endfunction
++
++    // LAST BEAT BEHIND A STRAY
++    // A stray beat just before the last beat leaves no matching beat behind the port when the last one is
++    // taken. No save takes registers after it, so rr_ready is low in the two cycles that follow (Interface
++    // specification, section Save).
++    task last_beat_rounds();
++      int counts[3] = '{1, 3, 20};
++      foreach (counts[i]) begin
++        bench_cmd s;
++        longint   last;
++        wait_idle();
++        rr_ready_at.delete();
++        rr_watch = 1;
++        s = stray_save(6'h31 + i, counts[i], 2 * counts[i] - 1);
++        issue(s);
++        wait_done(s);
++        rr_watch = 0;
++        last = s.reg_hs[counts[i] - 1];
++        if (last_stray_edge < 0 || last_stray_edge >= last)
++          fail($sformatf("bench: stray beat at edge %0d, last register of save %0d at edge %0d", last_stray_edge, s.id, last));
++        for (longint e = last + 1; e <= last + 2; e++)
++          if (!rr_ready_at.exists(e) || rr_ready_at[e])
++            fail($sformatf("save %0d of %0d registers: rr_ready high at edge %0d, %0d after its last beat was taken behind a stray",
++                           s.id, counts[i], e, e - last));
++        csr_wr(CSR_ERROR, 32'h1F);
++      end
++      wait_idle();
++      csr_wr(CSR_INFO, 0);
++      $display("cse_tb: rr_ready judged after %0d last beats taken behind a stray", $size(counts));
++    endtask
++
++    // SURPLUS PAYLOAD WITH THE WRITE-BACK HELD
++    // The table lists 256 words and the header 8,192, so the restore writes the first 16 payload beats into
++    // the staging ring and discards the other 496 without waiting for room there. With wb_ready held low the
++    // engine still takes every beat of the image (Interface specification, section Restore).
++    task surplus_discard();
++      vreg_q_t  regs;
++      beat_q_t  beats;
++      bench_cmd r;
++      longint   limit;
++      wait_idle();
++      for (int i = 0; i < 256; i++) regs.push_back(reg_lanes(32'h1 << $urandom_range(31, 0)));
++      beats = length_image(6'h35, regs, 8192);
++      r = restore_image_cmd(6'h35, 256, beats);
++      r.expect_regs = regs;
++      wb_hold_until = NEVER;
++      issue(r);
++      wait_taken(r);
++      limit = edge_now + 4 * beats.size();
++      while (r.rs_pos < beats.size() && edge_now < limit) tick();
++      if (r.rs_pos < beats.size())
++        fail($sformatf("restore %0d: %0d of %0d image beats taken with wb_ready low, surplus payload not discarded",
++                       r.id, r.rs_pos, beats.size()));
++      wb_hold_until = -1;
++      wait_done(r);
++      csr_expect(CSR_ERROR, {27'h0, ERR_LENGTH}, "ERROR after the surplus payload");
++      $display("cse_tb: %0d image beats taken in %0d cycles with wb_ready low", r.rs_hs.size(),
++               r.rs_hs[r.rs_hs.size() - 1] - r.rs_hs[0]);
++      csr_wr(CSR_ERROR, 32'h1F);
++      wait_idle();
++      csr_wr(CSR_INFO, 0);
++    endtask
++
++    // A STAGED PAYLOAD AS ONE BURST
++    // Credits are held across a reset, so the engine starts with none and stages the whole payload before
++    // the first credit. Each payload beat then finds the next one complete and no table or header waits, so
++    // the payload leaves as one burst (Interface specification, section Save stream).
++    task staged_burst();
++      bench_cmd s;
++      wait_idle();
++      set_receiver(64, 100, 100);
++      rx_hold_until = NEVER;
++      reset_engine(4);
++      enable();
++      s = save_cmd(6'h36, regs_of_kind(20, KIND_DENSE));
++      issue(s);
++      while (s.reg_hs.size() < s.count) tick();
++      tick(20);
++      if (beats_seen != 0) fail($sformatf("bench: %0d save beats sent with credits held", beats_seen));
++      rx_hold_until = -1;
++      wait_done(s);
++      if (s.payload_bursts != 1)
++        fail($sformatf("save %0d: staged payload of %0d beats sent in %0d bursts, expected one", s.id,
++                       s.image.payload.size(), s.payload_bursts));
++      else $display("cse_tb: staged payload of %0d beats sent as one burst", s.image.payload.size());
++      wait_idle();
++      check_idle_status("after a staged payload");
++    endtask
++
      task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -3505,13 +3853,20 @@
+@@ -3505,13 +3971,23 @@
          "stalls":   test_stalls();
          "b2b_free": test_back_to_back(0);
          "b2b_held": test_back_to_back(1);
@@ -401,9 +540,12 @@
            reset_engine(5);
            test_error_info();
 +          pending_flags();
++          last_beat_rounds();
++          surplus_discard();
 +        end
 +        "reset": begin
 +          test_reset();
++          staged_burst();
 +          pending_resets();
          end
 -        "reset":    test_reset();
