@@ -29,12 +29,11 @@ five ``ERROR`` outputs and the ``STATUS`` read decode). A core that has taped ou
 needs new masks for M1 to M4 and V1 to V3 only. The abstract is byte for byte that of 2.0.
 
 The views and the figures below come from the ECO'd database, which the ECO stage reads back from its
-DEF. Our extraction of a database read back that way puts the register clock arrivals at SS about 5.5
-ps later than on the 2.0 database (mean 236.3 ps against 230.8 ps), and so moves the models' figures by
-a few ps. The 2.0 layout read back from its own DEF gives the same 236.3 ps, so the shift comes from
-reading the DEF back and not from the change. Sign-off's own extraction, which reads the DEF, gives the
-same clock latency on both layouts (229.5 ps). We have not found which part of the database the DEF
-leaves out.
+DEF. A DEF carries no technology values, so the stage sets the layers' resistance again as the flow
+does. Without that, our extraction guessed the vias' resistance from their size and put every register's
+clock about 5.5 ps later than on the 2.0 database (mean 236.3 ps against 230.8 ps at SS), which the
+tables of earlier commits of 2.1 show. With it, the mean clock arrival at SS is 230.8 ps on both
+layouts, and sign-off's own extraction gives the same clock latency on both (229.5 ps).
 
 Views
 -----
@@ -211,53 +210,53 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
    * - west
      - input
      - ``wb_ready``
-     - 134.4
+     - 139.8
      - 375.0
      - 833 - 28 - 375 = 430.0
-     - 370.7
-     - 59.3
+     - 370.5
+     - 59.5
    * - west
      - output
      - ``wb_index[0]``
-     - 491.8
+     - 483.8
      - 375.0
      - 833 - 28 - 375 = 430.0
-     - 255.5
-     - 174.5
+     - 253.0
+     - 177.0
    * - east
      - input
      - ``rs_valid``
-     - 25.0
+     - 27.2
      - 470.0
      - 833 - 28 - 470 = 335.0
-     - 261.3
-     - 73.7
+     - 257.9
+     - 77.1
    * - east
      - output
      - ``sv_data[219]``
-     - 479.5
+     - 472.3
      - 470.0
      - 833 - 28 - 470 = 335.0
-     - 243.2
-     - 91.8
+     - 241.5
+     - 93.5
    * - south
      - input
      - ``cmd_warp[3]``
-     - -2.4
+     - 2.0
      - 510.0
      - 833 - 28 - 510 = 295.0
-     - 233.9
-     - 61.1
+     - 232.8
+     - 62.2
    * - south
      - output
      - ``cmd_ready``
-     - 435.7
+     - 428.4
      - 510.0
      - 833 - 28 - 510 = 295.0
-     - 199.4
-     - 95.6
+     - 197.6
+     - 97.4
 
-Model: ``cse_SS.lib``. Mean clock arrival at SS: 236.3 ps.
+Model: ``cse_SS.lib``. Mean clock arrival at SS: 230.8 ps.
 
 .. figures: ports end
 
@@ -363,15 +362,15 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
    * - west
      - input
      - ``rr_index[5]``
-     - 112.4
+     - 105.6
      - 0.0
      - at most 0 - 8 = -8.0
-     - -35.8
-     - 27.8
+     - -36.3
+     - 28.3
    * - west
      - output
      - ``wb_data[315]``
-     - 203.8
+     - 197.5
      - 0.0
      - at least 8 - 0 = 8.0
      - 55.6
@@ -379,37 +378,37 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
    * - east
      - input
      - ``rs_data[216]``
-     - 107.9
+     - 100.4
      - 0.0
      - at most 0 - 8 = -8.0
-     - -40.3
-     - 32.3
+     - -41.5
+     - 33.5
    * - east
      - output
      - ``sv_addr[5]``
-     - 211.7
+     - 204.7
      - 0.0
      - at least 8 - 0 = 8.0
-     - 63.5
-     - 55.5
+     - 62.8
+     - 54.8
    * - south
      - input
      - ``csr_wdata[13]``
-     - 112.7
+     - 104.7
      - 0.0
      - at most 0 - 8 = -8.0
-     - -35.5
-     - 27.5
+     - -37.2
+     - 29.2
    * - south
      - output
      - ``scan_out[7]``
-     - 203.5
+     - 197.0
      - 0.0
      - at least 8 - 0 = 8.0
-     - 55.3
-     - 47.3
+     - 55.1
+     - 47.1
 
-Model: ``cse_FF.lib``. Mean clock arrival at FF: 148.2 ps.
+Model: ``cse_FF.lib``. Mean clock arrival at FF: 141.9 ps.
 
 .. figures: hold end
 
@@ -444,35 +443,35 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
      - spread (ps)
      - model min period (ps)
    * - SS
-     - 210.2
-     - 295.0
-     - 236.3
-     - 236.3
+     - 205.5
+     - 287.5
+     - 230.7
+     - 230.8
      - 2765
-     - 223.3
-     - 253.7
-     - 30.5
-     - 796.1
+     - 218.3
+     - 248.5
+     - 30.2
+     - 792.8
    * - TT
-     - 160.2
-     - 223.5
-     - 179.2
-     - 179.2
+     - 155.1
+     - 214.7
+     - 173.4
+     - 173.4
      - 2765
-     - 169.8
-     - 190.1
+     - 164.2
+     - 184.5
      - 20.3
-     - 577.1
+     - 574.3
    * - FF
-     - 132.1
-     - 185.0
-     - 148.2
-     - 148.2
+     - 127.1
+     - 175.5
+     - 141.9
+     - 141.9
      - 2765
-     - 141.4
-     - 158.4
-     - 16.9
-     - 463.2
+     - 135.1
+     - 149.8
+     - 14.7
+     - 458.2
 
 By edge, earliest to latest arrival at the port registers (count):
 
@@ -484,17 +483,17 @@ By edge, earliest to latest arrival at the port registers (count):
      - east
      - south
    * - SS
-     - 227.1 to 250.2 (1052)
-     - 223.3 to 253.7 (1583)
-     - 226.1 to 250.3 (130)
+     - 221.4 to 243.8 (1052)
+     - 218.3 to 248.5 (1583)
+     - 220.9 to 243.6 (130)
    * - TT
-     - 172.5 to 189.9 (1052)
-     - 169.8 to 189.9 (1583)
-     - 171.6 to 190.1 (130)
+     - 166.7 to 182.4 (1052)
+     - 164.2 to 184.5 (1583)
+     - 166.2 to 182.5 (130)
    * - FF
-     - 142.7 to 158.0 (1052)
-     - 141.4 to 155.6 (1583)
-     - 141.5 to 158.4 (130)
+     - 136.6 to 149.6 (1052)
+     - 135.1 to 149.4 (1583)
+     - 135.5 to 149.8 (130)
 
 .. figures: clock end
 
@@ -978,8 +977,8 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
 - cse_TT.lib note: Early times stand in the groups with an sdf_cond.
 - cse_FF.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_FF.lib note: Early times stand in the groups with an sdf_cond.
-- README.txt: mean clock arrival of func SS 236.3 ps (reference -0.0 ps), TT 179.2 ps (reference +2.0 ps), FF 148.2 ps (reference +3.4 ps)
-- reference pin of the budgets: ``u_expand_xbar.gen_skid[1].data[59]$_DFF_P_/CLK``
+- README.txt: mean clock arrival of func SS 230.8 ps (reference -0.0 ps), TT 173.4 ps (reference +2.0 ps), FF 141.9 ps (reference +3.4 ps)
+- reference pin of the budgets: ``u_expand_xbar.gen_skid[2].data[57]$_DFF_P_/CLK``
 - case analysis: ``scan_en`` = 0
 
 .. figures: views end

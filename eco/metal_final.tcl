@@ -1,12 +1,25 @@
 source flow/settings.tcl
 set out_dir $::env(STAGE_OUT)
 set_thread_count $thread_count
+
+# The layer resistances below are stored in the liberty's units, so the libraries come first.
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def $::env(METAL_DEF)
 set block [ord::get_db_block]
+
+# LAYER RESISTANCE
+# A DEF carries no technology values, and the technology LEF gives no resistance, so the layers take those
+# of the 2.0 database again. Without them the extraction guesses the vias' resistance from their size,
+# too high, and every register's clock arrives about 5.5 ps late.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
 
 # SUPPLY PINS
 # The DEF lists the supply pins first, and the abstract writer takes the pins in the database's order. They

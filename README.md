@@ -44,7 +44,7 @@ estimates. Where the two grades differ, both are given.
 | `shift` mode, scan shift at 100 MHz, full scan | setup +7.95 ns, hold +9.6 ps; 16 chains of 830 to 831 flops flush on the final netlist, as at 2.0 | record runs; `make metal.final-checks` (scan shift) |
 | corners: setup at SS, hold at SS and FF | both modes timed at SS, TT and FF; corners passed | record runs, sign-off corners |
 | metal-only change: cells, places, base layers, clock tree, V4 to V8 and M5 to M9 as at 2.0 | `frozen` 17 of 17: cells added, removed, moved and resized 0, 16 nets rerouted (goal at most 20) | record runs, sign-off frozen and goals |
-| port budgets: west 375 ps, east 470 ps, south 510 ps, as absolute times | headroom at SS in the timing models at 833 ps, input / output: west 59 / 175 ps, east 74 / 92 ps, south 61 / 96 ps (table in the integration notes, from the ECO'd database, whose read-back moves the clock arrivals by about 5.5 ps); the input figures of releases 1.0 to 2.0 were stated with the setup time's sign reversed | record run of `cse_metal_1200mhz`, integration figures; record "Input setup sign in the integration figures" |
+| port budgets: west 375 ps, east 470 ps, south 510 ps, as absolute times | headroom at SS in the timing models at 833 ps, input / output: west 59.5 / 177.0 ps, east 77.1 / 93.5 ps, south 62.2 / 97.4 ps (table in the integration notes, from the ECO'd database); the input figures of releases 1.0 to 2.0 were stated with the setup time's sign reversed | record run of `cse_metal_1200mhz` and `make metal.final-checks` after the layer resistance fix; records "Input setup sign in the integration figures" and "Layer resistance of the ECO'd database" |
 | throughput, one register every 2 cycles both ways | save 2.0, restore 2.0 cycles a register | record runs, sign-off bench |
 | save latency at most 7 cycles, restore at most 6 | 6 and 3 | same |
 | outline 1:1 to 1.3:1, frozen at 1.0 | die 157.248 x 186.57 um (29,338 um2, 1.19:1), 61.1% final; LEF equal to that of 2.0 byte for byte | record runs, sign-off goals; views |
@@ -79,6 +79,10 @@ Closed in release 2.1:
   south 62.2 ps at 2.0, where 112, 54 and 3 were stated; the corrected figures of releases 1.0 to 2.0
   are in the notes (record "Input setup sign in the integration figures").
 - The tools' own messages moved into `tools/` (R3).
+- The ECO'd database sets the layers' resistance again after its DEF is read, as the flow does, so our
+  extraction no longer guesses the vias' resistance and the clock arrivals of 2.1 equal 2.0's (mean
+  230.8 ps at SS, where 236.3 ps was read before); the final DEF and LEF are unchanged (record "Layer
+  resistance of the ECO'd database").
 - The ring owner property at the ring flags of `ERROR_INFO` proved by 2-induction with its invariants
   (R4, record "Ring owner invariants at the ring flags of ERROR_INFO"), so the two hand-written `FLAGS`
   mutants are shown to change no output; `make flags-proof` passes.
@@ -101,10 +105,6 @@ Open:
   was on 6cec6e4, before the bench's cases around a reset.
 - `make signoff-base` was not run again as one command on the release commit; its parts were (the two
   base sign-off runs and the base's own checks, record "Release 2.1").
-- Our own extraction of the ECO'd database, which is read back from its DEF, puts the register clock
-  arrivals about 5.5 ps later than on the 2.0 database, also for the 2.0 DEF read back the same way,
-  so the 2.1 timing models and integration tables differ from 2.0's by a few ps; sign-off's extraction
-  gives the same latency on both. What the DEF leaves out was not found.
 - The drop is static and estimated with the memories' Liberty and the specification's memory power;
   dynamic drop and current density are not analysed. The SRAM macros have typical views only.
 - Unchanged from 1.2: bench limits (restore timing bound one edge above the design, ring-fill rule in
