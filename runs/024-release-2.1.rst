@@ -72,40 +72,49 @@ records.
 Release run
 -----------
 
-Release 2.1 is commit b7a19bb. A clean clone of it, with an empty HOME and only the installed tools,
-ran ``make signoff`` in 93 minutes (the 2.0 flow 15, the ECO's steps 7, the views 3.5, the two sign-off
-runs side by side 60, own checks 7). Its 2.0 DEF, ECO'd DEF and LEF equal those of the record runs byte
-for byte:
+The first clean clone, of b7a19bb, ran ``make signoff`` in 93 minutes with the two sign-off runs side by
+side. Its 2.0 DEF, ECO'd DEF and LEF equalled those of the record runs byte for byte and
+``cse_metal_1200mhz`` passed with record 19 of 19, but the kernel ended the run of ``cse_metal`` 21
+minutes in for want of memory, while our own checks of the 2.0 build ran on the same machine. A second
+clean clone, of 70c7f33, was run alone, and the kernel ended its ``cse_metal_1200mhz`` run 15 minutes
+into the sign-off runs::
+
+   Out of memory: Killed process 8706 (python3) total-vm:16403872kB, anon-rss:11279940kB
+
+At that point the sign-off command itself held 11 GB in each run and each had eight timing jobs of
+1.8 GB, so two runs side by side need about 50 GB of the machine's 47. Commit 8814656 runs them one
+after the other, and is release 2.1. A clean clone of it, with an empty HOME and only the installed
+tools, ran ``make signoff`` in 134 minutes, 22 of 22 steps passed:
 
 .. code-block:: text
 
-   PASS gds (884 s)
+   PASS gds (827 s)
    PASS metal-src (0 s)
-   PASS metal-delta (12 s)
+   PASS metal-delta (7 s)
    PASS metal-synth (4 s)
-   PASS metal-delta-proof (98 s)
-   PASS metal-layout (93 s)
-   PASS metal-gds (144 s)
-   PASS metal-picture (19 s)
-   PASS metal-paths (62 s)
-   PASS metal.signoff-views (207 s)
-   FAIL metal.signoff-runs (3624 s), SIGNOFF PASS, log build/cse_metal/signoff_logs/metal.signoff-runs.log
-   PASS metal.final-scan-sim (13 s)
-   PASS metal.final-x-sim (12 s)
-   PASS metal.final-vt-share (2 s)
-   PASS metal.final-check-placement (196 s)
-   PASS metal.final-pin-order (2 s)
-   PASS metal.final-figures (43 s)
-   PASS metal.final-integration-figures (66 s)
-   PASS metal.test-view-read-back (41 s)
-   PASS metal.test-integration-figures (22 s)
+   PASS metal-delta-proof (91 s)
+   PASS metal-layout (126 s)
+   PASS metal-gds (170 s)
+   PASS metal-picture (21 s)
+   PASS metal-paths (74 s)
+   PASS metal.signoff-views (204 s)
+   PASS metal.signoff-runs (6160 s)
+   PASS metal.final-scan-sim (9 s)
+   PASS metal.final-x-sim (8 s)
+   PASS metal.final-vt-share (1 s)
+   PASS metal.final-check-placement (160 s)
+   PASS metal.final-pin-order (1 s)
+   PASS metal.final-figures (39 s)
+   PASS metal.final-integration-figures (57 s)
+   PASS metal.test-view-read-back (32 s)
+   PASS metal.test-integration-figures (17 s)
    PASS metal.test-final-pin-order (4 s)
-   PASS metal.final-spare-cells (17 s)
-   21 passed, 1 failed or open
+   PASS metal.final-spare-cells (19 s)
+   22 passed, 0 failed or open
+
    SIGNOFF PASS cse_metal_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cse_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-
-``cse_metal_1200mhz`` matched its record (19 of 19) and goals (13 of 13). The run of ``cse_metal`` beside it
-was killed by the kernel for want of memory 21 minutes in, while our own checks of the 2.0 build ran on
-the same machine, so the clean-clone sign-off of ``cse_metal`` is still to be repeated; its record run
-on the same layout passed (above).
+Both matched their records (19 of 19) and goals (13 of 13). Its 2.0 DEF, ECO'd DEF and LEF equal those
+of the record runs byte for byte, and the LEF equals that of 2.0. A record-by-record comparison of the ECO'd GDS with the record
+build's found only the dates of the library and its 276 structures different.

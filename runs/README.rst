@@ -233,3 +233,30 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 0
      - 15,735 um2, 61.1%; drop 0.63% (1.2 GHz), 0.55% (1.06 GHz)
+   * - Survivors of the mutant draws on the 2.1 bench
+     - 79059d1
+     - bench cases; function sign-off of both ECO configurations (lock, design, bench, coverage, gate simulation, mutants), draws again of seeds 7, 8, 11, 15, 16, 25, 26
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Layer resistance of the ECO'd database
+     - 58dccfa
+     - ECO stage, views and own checks of the ECO's build again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mean clock arrival at SS 230.8 ps (236.3 before)
+   * - Release 2.1 (release run)
+     - 8814656
+     - make signoff from a clean clone: 2.0 flow, ECO, views, SIGNOFF PASS of cse_metal_1200mhz and cse_metal (record 19 of 19 each), own checks, 22 of 22 steps
+     - +41.0 (833 ps), +151.0 (943 ps)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - as the record runs; DEFs and LEF byte-equal to theirs

@@ -15,14 +15,15 @@ outline, pins and LEF. It is signed off as `cse_metal_1200mhz` (833 ps) and `cse
 
 ![layout](doc/layout_small.png)
 
-Release 2.1 is signed off at both grades. Full sign-off runs of `cse_metal_1200mhz` and `cse_metal`
-with `--record` on the release layout, the ECO'd build of b7a19bb, each ended in **SIGNOFF PASS** (29
-passed; antenna, rebuilt, levels, faults and record not applicable), with no cell added, removed, moved
-or resized and 16 nets rerouted, and every own check on that layout passed. `make signoff` from a clean clone of b7a19bb, with an empty
-HOME and only the installed tools, rebuilt 2.0 and the ECO with final DEFs and LEF byte-equal to the
-record runs' and ended in SIGNOFF PASS for `cse_metal_1200mhz` with record 19 of 19; its run of
-`cse_metal` was killed by the kernel for want of memory, beside other work of ours, and was not run
-again, so that configuration's clean-clone run is still open (section Releases).
+Release 2.1 is signed off at both grades. `make signoff` from a clean clone of the release commit
+8814656, with an empty HOME and only the installed tools, rebuilt 2.0 and the ECO, wrote the views of
+the ECO'd layout and ended in **SIGNOFF PASS** for `cse_metal_1200mhz` and `cse_metal` (30 passed each;
+antenna, rebuilt, levels and faults not applicable; record 19 of 19 and goals 13 of 13 each), with
+every own step on the ECO'd layout passed, 22 of 22 in 134 minutes (section Releases). No cell was
+added, removed, moved or resized and 16 nets were rerouted; its 2.0 DEF, ECO'd DEF and LEF equal those
+of the record runs byte for byte. Later commits add bench cases for mutant survivors (79059d1) and give
+the ECO'd database the layers' resistance (58dccfa); neither changes the layout or its sign-off runs,
+and each was checked as the section Status says.
 
 The 2.0 layout stays signed off from the same sources: in this release's work `cse` was recorded again
 at 943 ps (SIGNOFF PASS, 28 passed) and `cse_1200mhz` run again in full (SIGNOFF PASS, 29 passed, record
@@ -56,7 +57,7 @@ estimates. Where the two grades differ, both are given.
 | about 50,000 cells and 18 SRAM macros | 50,224 cells in the reference netlist (the 2.0 synthesis with the six spares of the delta), 72,464 placed as at 2.0 with 525 spare cells, 6 of them now used, and 75 ties | record runs, sign-off size |
 | DRC and LVS | 0 violations on the windows that the sign-off's deck runs (85,398 markers of rules that stock blocks break too are not judged); LVS passed; router 0 violations | record runs, sign-off drc, lvs, routing |
 | equivalence | final netlist equal to the reference netlist; RTL equal to the final netlist, 119 of 43,432 points on random cycles (the formatter's `descriptor_words`, as at 1.1); the delta-applied netlist proved equal to the patched RTL by the equivalence tool | record runs, sign-off equiv and rtl; `make metal-delta-proof` |
-| coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20; the new assign had two mutants in extra draws, both caught, the changed `STATUS` case item none (open) | record runs; extra draws in `runs/021-mutant-draws.csv` |
+| coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20; the new assign had two mutants in extra draws, both caught, the changed `STATUS` case item none in seeds 1 to 26 (open); the bench cases of 79059d1 catch five survivors of the extra draws, and both configurations keep 100% of lines and branches and 30 of 30 and 20 of 20 on that bench | record runs; extra draws in `runs/021-mutant-draws.csv`; function sign-off runs at 79059d1 (record "Survivors of the mutant draws on the 2.1 bench") |
 | CI | `make ci` passed 16 of 16 steps in 20 minutes from a clean clone of 6cec6e4 with an empty HOME, beside sign-off runs on the same machine | commit 6cec6e4 |
 
 ## Status
@@ -79,6 +80,15 @@ Closed in release 2.1:
   south 62.2 ps at 2.0, where 112, 54 and 3 were stated; the corrected figures of releases 1.0 to 2.0
   are in the notes (record "Input setup sign in the integration figures").
 - The tools' own messages moved into `tools/` (R3).
+- `make signoff` from a clean clone, both ECO configurations signed off in one run: the two sign-off
+  runs now go one after the other, since side by side they ran out of the machine's 47 GB and the kernel
+  ended one of them in two earlier clean runs.
+- Bench cases for mutant survivors (79059d1, record "Survivors of the mutant draws on the 2.1 bench"):
+  idle save and write-back marks after every reset, `rr_ready` after a last beat taken behind a stray,
+  a surplus payload taken with the write-back held, and a staged payload sent as one burst. The five
+  survivors that they target are caught when their seeds are drawn again, and a sixth (`sv_last` left
+  out of reset, seed 25) with them. `signoff run --only lock,design,bench,coverage,gatesim,mutants`
+  passed for both ECO configurations on that bench.
 - The ECO'd database sets the layers' resistance again after its DEF is read, as the flow does, so our
   extraction no longer guesses the vias' resistance and the clock arrivals of 2.1 equal 2.0's (mean
   230.8 ps at SS, where 236.3 ps was read before); the final DEF and LEF are unchanged (record "Layer
@@ -88,11 +98,17 @@ Closed in release 2.1:
   mutants are shown to change no output; `make flags-proof` passes.
 
 Open:
-- The clean-clone `make signoff` of b7a19bb lost its `cse_metal` run to the kernel's memory limit (see
-  Releases); that run is to be repeated. Its record run on the same layout passed.
 - The changed `STATUS` case item of the RTL patch had no mutant in the sign-off command's default draw
-  and seeds 1 to 17 (`runs/021-mutant-draws.csv`). A hand-made copy with the bit forced to 0 fails
+  and seeds 1 to 26 (`runs/021-mutant-draws.csv`). A hand-made copy with the bit forced to 0 fails
   the bench, but that is no draw of the command.
+- Mutant survivors on lines unchanged since 2.0: 34 distinct survivors of seeds 1 to 17 have no bench
+  case, each with a reason from reading that is not proved (clock-gate enables forced on, extra
+  descriptor reads, one-cycle shifts that the specification does not fix, a counter bit beyond a run's
+  length); the survivors of seeds 18 to 26 were not analysed, among them a staging macro's write enable
+  stuck at 1. Every draw passed its bars; seed 26 passed with 26 of 30 against a bar of 85%.
+- `make signoff` was not run as a whole at 79059d1 or 58dccfa. Their changes are the bench and the ECO'd
+  database's layer resistance: the function sign-off ran on the new bench, and the ECO stage, views and
+  own checks ran again after the fix, with the final DEF, netlist and LEF unchanged.
 - The delta's proof ran after the first route session rather than before any layout work, and the
   slack of the new paths was measured, not estimated, in the plan.
 - The router put one M2 patch on the decode net away from its branch.
@@ -121,52 +137,57 @@ Open:
 | 1.1 | 506465e | supply grid for a static drop of 0.57% (1.97% at 1.0), hold repair to 6 ps on the routed layout, `shift` timing models; RTL, constraints, outline, pin order and M9 straps as at 1.0 |
 | 1.2 | e0ab08a | `ERROR_INFO` at 0x018 as a functional ECO on the routed 1.1 layout (99 cells, none of the 1.1 cells moved), with its own sign-off configuration `cse_eco`; outline, pins and LEF as at 1.1 |
 | 2.0 | 57d8c28 | one layout signed off at 1.2 GHz (833 ps) and at 1.06 GHz (943 ps): a new implementation of the 1.2 RTL, spare cells, the flow's closure settings; outline, pins and LEF as at 1.2 |
-| 2.1 | b7a19bb | `STATUS[5]` ERROR_PENDING as a metal-only ECO on the routed 2.0 layout: six spare cells, 16 nets rerouted on M1 to M4, no cell added, moved or removed; signed off as `cse_metal_1200mhz` and `cse_metal`; `cse` now times the 1.06 GHz grade at 943 ps |
+| 2.1 | 8814656 | `STATUS[5]` ERROR_PENDING as a metal-only ECO on the routed 2.0 layout: six spare cells, 16 nets rerouted on M1 to M4, no cell added, moved or removed; signed off as `cse_metal_1200mhz` and `cse_metal`; `cse` now times the 1.06 GHz grade at 943 ps |
 
 Each release rebuilds from a clean clone of its commit: `git checkout 9a07139 && make signoff` rebuilds
 1.0, `git checkout 506465e && make signoff` rebuilds 1.1, `git checkout e0ab08a && make signoff`
 rebuilds 1.2 (the 1.1 flow and the ECO, signed off as `cse_eco`), `git checkout 57d8c28 && make
-signoff` rebuilds 2.0 as it was released, and `make signoff` at b7a19bb or later rebuilds 2.1
+signoff` rebuilds 2.0 as it was released, and `make signoff` at 8814656 or later rebuilds 2.1
 (the 2.0 flow and the metal-only ECO). At 2.1, `make signoff-base` signs off the 2.0 layout alone under
 `cse_1200mhz` and `cse`, the latter now at 943 ps. The locks of 2.0 and 1.2 differ, so 1.2 rebuilds
 only in a clone of its own.
 
-Release 2.1 is commit b7a19bb. A clean clone of it, with an empty HOME and only the installed tools,
-ran `make signoff` in 93 minutes (the 2.0 flow 15, the ECO's steps 7, the views 3.5, the two sign-off
-runs side by side 60, own checks 7). Its 2.0 DEF, ECO'd DEF and LEF equal those of the record runs byte
-for byte:
+Release 2.1 is commit 8814656: the design, bench and ECO of b7a19bb, whose record runs are in
+`runs/signoff.csv`, with the two sign-off runs of `make signoff` one after the other. A clean clone of
+it, with an empty HOME and only the installed tools, ran `make signoff` in 134 minutes (the 2.0 flow 14,
+the ECO's steps 8, the views 3.5, the two sign-off runs 103, own checks 6). Its 2.0 DEF, ECO'd DEF and
+LEF equal those of the record runs byte for byte, and the LEF equals that of 2.0:
 
 ```
-PASS gds (884 s)
+PASS gds (827 s)
 PASS metal-src (0 s)
-PASS metal-delta (12 s)
+PASS metal-delta (7 s)
 PASS metal-synth (4 s)
-PASS metal-delta-proof (98 s)
-PASS metal-layout (93 s)
-PASS metal-gds (144 s)
-PASS metal-picture (19 s)
-PASS metal-paths (62 s)
-PASS metal.signoff-views (207 s)
-FAIL metal.signoff-runs (3624 s), SIGNOFF PASS, log build/cse_metal/signoff_logs/metal.signoff-runs.log
-PASS metal.final-scan-sim (13 s)
-PASS metal.final-x-sim (12 s)
-PASS metal.final-vt-share (2 s)
-PASS metal.final-check-placement (196 s)
-PASS metal.final-pin-order (2 s)
-PASS metal.final-figures (43 s)
-PASS metal.final-integration-figures (66 s)
-PASS metal.test-view-read-back (41 s)
-PASS metal.test-integration-figures (22 s)
+PASS metal-delta-proof (91 s)
+PASS metal-layout (126 s)
+PASS metal-gds (170 s)
+PASS metal-picture (21 s)
+PASS metal-paths (74 s)
+PASS metal.signoff-views (204 s)
+PASS metal.signoff-runs (6160 s)
+PASS metal.final-scan-sim (9 s)
+PASS metal.final-x-sim (8 s)
+PASS metal.final-vt-share (1 s)
+PASS metal.final-check-placement (160 s)
+PASS metal.final-pin-order (1 s)
+PASS metal.final-figures (39 s)
+PASS metal.final-integration-figures (57 s)
+PASS metal.test-view-read-back (32 s)
+PASS metal.test-integration-figures (17 s)
 PASS metal.test-final-pin-order (4 s)
-PASS metal.final-spare-cells (17 s)
-21 passed, 1 failed or open
+PASS metal.final-spare-cells (19 s)
+22 passed, 0 failed or open
+
+PASS  goals        13 of 13 items passed, 0 s
+PASS  record       19 of 19 items passed, 0 s
 SIGNOFF PASS cse_metal_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+PASS  goals        13 of 13 items passed, 0 s
+PASS  record       19 of 19 items passed, 0 s
+SIGNOFF PASS cse_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-`cse_metal_1200mhz` matched its record (19 of 19) and goals (13 of 13). The run of `cse_metal` beside it
-was killed by the kernel for want of memory 21 minutes in, while our own checks of the 2.0 build ran on
-the same machine, so the clean-clone sign-off of `cse_metal` is still to be repeated; its record run
-on the same layout passed (record "Release 2.1").
+Two earlier clean runs, of b7a19bb and 70c7f33, ran the two sign-off runs side by side and lost one of
+them to the kernel's memory limit each (record "Release 2.1").
 
 ## Use
 
