@@ -8,11 +8,12 @@
      int              table_seen;
      bit              header_seen;
      longint          header_edge = -1;
-@@ -201,6 +202,11 @@
+@@ -201,6 +202,12 @@
      bench_cmd src_q[$];
      csr_op    csr_q[$];
      csr_op    csr_cur;
 +    csr_op    reset_read;   // a read held across a reset, outside the queue
++    bench_cmd reset_cmd;    // a command presented in cycles L0 and L1, outside the queue
 +    bit       sv_marks_quiet = 0;
 +    bit       wb_index_quiet = 0;
 +    bit       rr_watch = 0;
@@ -20,7 +21,7 @@
      int       next_id = 0;
      longint   last_progress = 0;
      longint   cmd_gap_until = 0;
-@@ -614,6 +620,7 @@
+@@ -614,6 +621,7 @@
        case (pick_kind)
          1: begin
            pick.payload_seen++;
@@ -28,15 +29,18 @@
            if (pick.payload_seen == pick.image.payload.size() && !last)
              fail($sformatf("save %0d: last payload beat %0d without sv_last", pick.id, pick.payload_seen - 1));
          end
-@@ -1044,6 +1051,7 @@
+@@ -1044,6 +1052,10 @@
        if (!ignore) check_cmd_ready_rule(e);
  
        if (reset_low_at(e) && !reset_low_at(e - 1)) drop_everything();
 +      if (reset_read != null) sample_reset_read(e);
++      if (reset_cmd != null) begin
++        if (taken_now && reset_cmd.taken_edge < 0) reset_cmd.taken_edge = e;
++      end
        if (e == rst_first + rst_length) first_cycle_inputs = {cmd_valid, csr_req, rr_valid, rs_valid, sv_credit};
  
        if (reset_quiet_at(e)) begin
-@@ -1054,6 +1062,8 @@
+@@ -1054,6 +1066,8 @@
        end
        if (!ignore && csr_ack !== 1'b1 && csr_rdata !== 32'h0)
          fail($sformatf("csr_rdata 0x%08h without csr_ack", csr_rdata));
@@ -45,7 +49,7 @@
  
        if (!ignore) begin
          sample_register_port(e);
-@@ -1062,7 +1072,7 @@
+@@ -1062,7 +1076,7 @@
          sample_save_stream(e);
          apply_write_early();
          sample_command(e);
@@ -54,7 +58,21 @@
          if (cmd_done === 1'b1) begin
            last_progress = e;
            if (engine_q.size() == 0) fail("cmd_done with no command in the engine");
-@@ -1693,7 +1703,11 @@
+@@ -1623,7 +1637,12 @@
+       rst_n = !resetting;
+ 
+       // command port
+-      if (resetting) begin
++      if (reset_cmd != null) begin
++        cmd_valid = (e + 1 == rst_first || e == rst_first) && reset_cmd.taken_edge < 0;
++        cmd_restore = reset_cmd.restore;
++        cmd_warp = 6'(reset_cmd.warp);
++        cmd_count = 9'(reset_cmd.count);
++      end else if (resetting) begin
+         cmd_valid = 1'b0;
+       end else begin
+         if (cmd_cur == null && cmd_q.size() > 0 && e >= cmd_gap_until) cmd_cur = cmd_q.pop_front();
+@@ -1693,7 +1712,11 @@
        foreach (credit_force[i]) if (credit_force[i] == e + 1) sv_credit = 1'b1;
  
        // register port
@@ -67,7 +85,7 @@
          csr_req = 1'b0;
        end else begin
          if (status_poll && csr_cur == null && csr_q.size() == 0 && (engine_q.size() > 0 || cmd_cur != null)) begin
-@@ -3497,6 +3511,458 @@
+@@ -3497,6 +3520,540 @@
        if (info_reads_judged == 0) fail("bench: no ERROR_INFO read was judged against its sources");
      endtask
  
@@ -523,10 +541,92 @@
 +      check_idle_status("after a staged payload");
 +    endtask
 +
++    // COUNTERS PAST BIT 7
++    // Two hundred saves of one register each from cleared counters take SAVES and REGISTERS_SAVED past 127
++    // (Interface specification, section Register port).
++    task counter_carry();
++      wait_idle();
++      enable();
++      csr_wr(CSR_SAVES, 0);
++      csr_wr(CSR_REGS_SAVED, 0);
++      for (int i = 0; i < 200; i++) issue(save_cmd(i % 64, regs_random(1)));
++      wait_idle();
++      csr_expect(CSR_SAVES, 32'd200, "SAVES after 200 saves");
++      csr_expect(CSR_REGS_SAVED, 32'd200, "REGISTERS_SAVED after 200 saves");
++      check_counters("after 200 saves");
++      $display("cse_tb: counters read after 200 saves");
++    endtask
++
++    // A BAD COMMAND TAKEN IN CYCLE L1
++    // A command with a count of 0 is presented in cycles L0 and L1 of a reset and taken in L1, once on each
++    // queue entry. It is lost with the rest of the engine's state, so ERROR stays 0 after the reset and the
++    // save and restore that follow run in full (Interface specification, section Reset).
++    task reset_taken_rounds();
++      for (int entry = 0; entry < 2; entry++) begin
++        bench_cmd lost;
++        reset_engine(4);
++        enable();
++        if (entry == 1) begin
++          issue(save_cmd(6'h3A, regs_random(3)));
++          wait_idle();
++        end
++
++        lost = bad_cmd(entry, 6'h3B, 0);
++        lost.id = next_id++;
++        rst_first = edge_now + 6;
++        rst_length = 4;
++        reset_cmd = lost;
++        wait_reset_end();
++        reset_cmd = null;
++        if (lost.taken_edge != rst_first + 1)
++          fail($sformatf("bench: command presented in cycles L0 and L1 taken at edge %0d, L1 ends at edge %0d", lost.taken_edge,
++                         rst_first + 1));
++        tick(10);
++        csr_expect(CSR_ERROR, 32'h0, $sformatf("ERROR after a bad command taken in cycle L1 on entry %0d", entry));
++        enable();
++        pair(6'h3C, regs_random(10));
++        wait_idle();
++        check_counters($sformatf("after a bad command taken in cycle L1 on entry %0d", entry));
++      end
++      $display("cse_tb: bad commands taken in cycle L1 of a reset on both entries");
++    endtask
++
++    // RESET WITH A RESERVED DESCRIPTOR DECODED
++    // The write-back is held while an image of reserved descriptors expands, so the reset finds one decoded and
++    // not yet issued. ERROR returns to zero at the reset and stays zero, as no command runs after it
++    // (Interface specification, section Reset).
++    task reserved_reset();
++      beat_q_t  beats;
++      vreg_q_t  regs;
++      bench_cmd r;
++      wait_idle();
++      enable();
++      beats = zero_image(6'h39, 40, -1);
++      for (int i = 0; i < 40; i++) begin
++        mark_reserved(beats, i);
++        regs.push_back('0);
++      end
++      r = restore_image_cmd(6'h39, 40, beats);
++      r.expect_regs = regs;
++      wb_hold_until = NEVER;
++      issue(r);
++      wait_taken(r);
++      while (r.rs_pos < beats.size()) tick();
++      tick(40);
++      csr_expect(CSR_ERROR, {27'h0, ERR_RESERVED}, "ERROR with the write-back of reserved registers held");
++
++      reset_engine(4);
++      wb_hold_until = -1;
++      tick(10);
++      csr_expect(CSR_ERROR, 32'h0, "ERROR after a reset with a reserved descriptor decoded");
++      csr_expect(CSR_INFO, 32'h0, "ERROR_INFO after a reset with a reserved descriptor decoded");
++      wait_idle();
++    endtask
++
      task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -3505,13 +3971,23 @@
+@@ -3505,13 +4062,26 @@
          "stalls":   test_stalls();
          "b2b_free": test_back_to_back(0);
          "b2b_held": test_back_to_back(1);
@@ -534,6 +634,7 @@
 +        "csr": begin
 +          test_csr();
 +          test_pending_csr();
++          counter_carry();
 +        end
          "errors": begin
            test_errors();
@@ -546,6 +647,8 @@
 +        "reset": begin
 +          test_reset();
 +          staged_burst();
++          reserved_reset();
++          reset_taken_rounds();
 +          pending_resets();
          end
 -        "reset":    test_reset();

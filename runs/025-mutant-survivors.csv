@@ -89,3 +89,16 @@ default-943ps,new-cases,"100 % (at least 85), 30 of 30 caught (2 others proved e
 26,new-cases,"86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",91,control,cse_sequencer.sv:178,"u_sequencer.needs_table[0] stuck at 0 in 'needs_table[!head]', in the logic of u_sequencer.table_grant"
 26,new-cases,"86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",94,control,cse_formatter.sv:738,"'restore_state == RESTORE_PAYLOAD' stuck at 1, in the logic of u_formatter.refill_done"
 26,new-cases,"86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",98,control,cse_sequencer.sv:173,"'entry_phase[head] != PHASE_FINISHED' inverted, in the logic of u_sequencer.head_blocks"
+default,second-round,"100 % (at least 85), 30 of 30 caught (2 others proved equivalent)","100 % (at least 70), 20 of 20 caught (0 others proved equivalent)",,,,none survived
+default-943ps,second-round,"100 % (at least 85), 30 of 30 caught (2 others proved equivalent)","100 % (at least 70), 20 of 20 caught (0 others proved equivalent)",,,,none survived
+19,second-round,"96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)","100 % (at least 70), 20 of 20 caught (0 others proved equivalent)",18,all,cse_sequencer.sv:164,"bit 0 of a constant inverted in 'entry_phase[entry]', in the logic of u_sequencer.past_ring"
+20,second-round,"100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",99,control,cse_formatter.sv:343,"'beat_valid[2]' stuck at 1 in '(table_state == TABLE_FLIGHT) && beat_valid[2]', in the logic of u_formatter.table_sent"
+24,second-round,"96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)","90 % (at least 70), 18 of 20 caught (1 others proved equivalent)",25,all,cse_expand_xbar.sv:102,"'arrive && (raw_keep || raw_valid[1])' stuck at 1, in the logic of u_expand_xbar.raw_desc"
+24,second-round,"96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)","90 % (at least 70), 18 of 20 caught (1 others proved equivalent)",102,control,cse_expand_xbar.sv:192,"gen_bank[0].u_bank.reset_n stuck at 1 in 'if (!reset_n) begin', in the logic of u_expand_xbar.pre_valid"
+24,second-round,"96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)","90 % (at least 70), 18 of 20 caught (1 others proved equivalent)",110,control,cse_sequencer.sv:164,"'entry_phase[entry] == PHASE_HELD' stuck at 0, in the logic of u_sequencer.past_ring"
+26,second-round,"90 % (at least 85), 27 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",6,all,cse_sram_2p_64x64.sv:33,gen_bank[4].u_bank.write_pending stuck at 1 at pin wen_in of gen_bank[4].u_bank.u_sram.u_macro
+26,second-round,"90 % (at least 85), 27 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",12,all,cse_clock_gate.sv:9,gen_bank[0].u_bank.u_sram.u_read_gate.scan_en stuck at 1 at pin SE of gen_bank[10].u_bank.u_sram.u_read_gate.u_icg
+26,second-round,"90 % (at least 85), 27 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",23,all,cse_formatter.sv:595,"the case match for 'if (ring_restore_start) begin' stuck at 1 as the condition of 'if (ring_restore_start) begin', in the logic of u_formatter.to_accept_next"
+26,second-round,"90 % (at least 85), 27 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",91,control,cse_sequencer.sv:178,"u_sequencer.needs_table[0] stuck at 0 in 'needs_table[!head]', in the logic of u_sequencer.table_grant"
+26,second-round,"90 % (at least 85), 27 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",94,control,cse_formatter.sv:738,"'restore_state == RESTORE_PAYLOAD' stuck at 1, in the logic of u_formatter.refill_done"
+26,second-round,"90 % (at least 85), 27 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",98,control,cse_sequencer.sv:173,"'entry_phase[head] != PHASE_FINISHED' inverted, in the logic of u_sequencer.head_blocks"

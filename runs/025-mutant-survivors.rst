@@ -126,22 +126,115 @@ Seeds 18 to 26
 --------------
 
 Seeds 18 to 26 were drawn for the changed ``STATUS`` case item on the bench before these cases, and
-none put a mutant on it. Their survivors were not analysed. Seeds 25 and 26 were drawn again on the new
-bench. In seed 25 the idle-marks check now catches the reset left out of ``sv_last``
-(``cse_formatter.sv:285``), and two survivors are left; seed 26 keeps all seven of its survivors, among
-them the write enable of a staging macro stuck at 1 (``cse_sram_2p_64x64.sv:33``), and passes its bar
-of 85% with 26 of 30.
+none put a mutant on it. Seeds 25 and 26 were drawn again on the first round's bench: in seed 25 the
+idle-marks check now catches the reset left out of ``sv_last`` (``cse_formatter.sv:285``), and seed 26
+kept all seven of its survivors.
+
+A second round went through the 27 survivors of these seeds. Where the text of a draw left the change
+open, the draw's own mutated netlist was read. Three more cases went into ``eco/tb.patch``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - what it judges (interface specification)
+   * - counters past bit 7
+     - ``csr``
+     - 200 saves of one register from cleared counters; ``SAVES`` and REGISTERS_SAVED read 200 and the
+       other counters match the model (section Register port)
+   * - a bad command taken in cycle L1
+     - ``reset``
+     - a command with a count of 0 presented in cycles L0 and L1 of a reset and taken in L1, on each
+       queue entry; ``ERROR`` is 0 after the reset and a save and restore then run in full (section Reset)
+   * - reset with a reserved descriptor decoded
+     - ``reset``
+     - a reset while an image of reserved descriptors waits on a held write-back; ``ERROR`` and
+       ``ERROR_INFO`` are 0 after it (section Reset)
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (line, seed and number)
+     - hand copy on the new bench
+     - draw again on the new bench
+   * - ``cse_regs.sv:210``, bit 7 of ``SAVES`` stuck at 0 (19, 107)
+     - ``SAVES after 200 saves (0x020) reads 0x00000048, expected 0x000000c8``
+     - caught by ``csr``
+   * - ``cse_sequencer.sv:236``, reset of ``entry_fresh`` left out for entry 0 and for entry 1 (20, 94 and
+       100)
+     - ``ERROR after a bad command taken in cycle L1 on entry 0 (0x014) reads 0x00000010, expected
+       0x00000000``, and the same on entry 1
+     - both caught by ``reset`` (seed 12)
+   * - ``entry_fresh`` written for the wrong entry at reset (26, 14)
+     - as entry 0 above
+     - caught by ``reset``
+
+The case with a reserved descriptor was written for a reading of ``cse_expand_xbar.sv:192`` (24, 102)
+that holds ``pre_valid`` through a reset, and fails on a copy that does so. The draw's netlist leaves
+``pre_valid`` to empty by its normal path during reset, which the case does not see, so that survivor
+stays; the case is kept, since its outcome is the specification's. A bench copy that presents the bad
+command in L0 only is rejected by the case's own check that the command is taken in L1.
+
+The draws again on this bench:
+
+.. code-block:: text
+
+   seed 19   all 29 of 30, control 20 of 20 (19 of 20 before)   left: 18
+   seed 20   all 30 of 30, control 19 of 20 (17 of 20 before)   left: control 99
+   seed 24   all 29 of 30, control 18 of 20                     left: 25, control 102, 110
+   seed 26   all 27 of 30 (26 before), control 17 of 20         left: 6, 12, 23, control 91, 94, 98
+
+No new survivor appeared. Seeds 18, 21, 22, 23 and 25 were not drawn again, since none of their
+survivors got a case. The rest have no case; as above, each reason comes from reading, none is proved,
+and a hand copy of each was run and passed, except for ``cse_sequencer.sv:251``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivors (line, seeds)
+     - reason
+   * - ``cse_sram_2p_64x64.sv:33``, a staging macro's write enable stuck at 1 (26)
+     - the macro's write clock is gated by the same ``write_pending``, so with ``scan_en`` low it ticks
+       only when the enable is 1 already; a watch on every macro in all 12 runs saw no write-clock edge
+       with the enable not 1 after the first reset
+   * - ``cse_expand_xbar.sv:192``, reset of ``pre_valid`` left out (24)
+     - during reset ``decode_valid`` is 0, so the register empties by its normal load; the copy fails
+       only from an unknown power-up state, which the two-state bench does not give
+   * - ``cse_sequencer.sv:164``, ``:178``, the ring or table grant of the younger save (18, 19, 24, 26)
+     - delays the next save's ring or table by one cycle; no start latency is specified
+   * - ``cse_sequencer.sv:165``, ``entry_valid`` stuck at 1 (25)
+     - an empty entry is always waiting
+   * - ``cse_sequencer.sv:173``, ``:251``, ``cse_desc_store.sv:53`` (18, 21, 26)
+     - lines of the first round's table, with the same reasons
+   * - ``cse_formatter.sv:343``, ``:408``, ``:595``, ``:738`` (20, 22, 26)
+     - a table credit always has its beat in flight; the table slot wraps and its beat is only later,
+       with no latency specified; the flags are read only in states where they already hold
+   * - ``cse.sv:340``, drain half compare stuck at 1 (22)
+     - an unused second read of the drained row
+   * - ``cse_pack_xbar.sv:139``, ``:211``, ``:223`` (18, 23, 25)
+     - a compare equal for every reachable column, a write with an empty mask, and a flag cleared at the
+       ring's start before it is read
+   * - ``cse_expand_xbar.sv:102``, ``raw_desc[1]`` loaded every cycle (24)
+     - the descriptor register holds the latest arrival, which is that value
+   * - ``cse_sram_1p_256x34.sv:11``, a descriptor macro's enable stuck at 1 (18)
+     - readers take their data two cycles after their own read, and the write enable is unchanged
+   * - ``cse_clock_gate.sv:9``, a macro's write gate clock inverted, a read gate's test enable stuck at 1
+       (23, 26)
+     - the write lands half a cycle earlier with no read of that row in the cycle; the macro reads only
+       with its read enable
 
 ``runs/025-mutant-survivors.csv`` lists every survivor of each draw, written by
 ``scripts/mutant_survivors.py`` from the draws' reports. Its bench column gives ``first-form`` for seeds 2
 to 6 (the first form of the RTL patch, before the bench's reads around a reset), ``2.1`` for the
-released bench and ``new-cases`` for the bench with the cases above.
+released bench, ``new-cases`` for the bench with the first round's cases and ``second-round`` for the
+bench with both rounds' cases.
 
 Function sign-off of the new bench
 ----------------------------------
 
-``signoff run --only lock,design,bench,coverage,gatesim,mutants`` of both ECO configurations on the
-new bench:
+``signoff run --only lock,design,bench,coverage,gatesim,mutants`` of both ECO configurations, on the
+first round's bench (79059d1) and again on the bench with both rounds' cases, gave the same items:
 
 .. code-block:: text
 
@@ -154,12 +247,17 @@ new bench:
    PASS  mutants      2 of 2 items passed          PASS  mutants      2 of 2 items passed
 
 Lines 1,080 of 1,080 and branches 420 of 420, save and restore 2.0 cycles a register, latencies 6 and
-3, and the default draw caught 30 of 30 and 20 of 20 in both. The slowest run (``errors``) took 1.1 s of
-the bench's 10 s. The layout and its sign-off are not affected by the bench.
+3, and the default draw caught 30 of 30 and 20 of 20, in all four runs. The slowest run (``errors``)
+took 1.5 s of the bench's 10 s on the second bench, timed on a loaded machine. The layout and its
+sign-off are not affected by the bench.
 
 Failed or unchecked
 -------------------
 
-- 34 distinct survivors of seeds 1 to 17 have no case; their reasons are not proved.
-- The survivors of seeds 18 to 26 were not analysed.
-- Seeds 1 to 6, 9, 10, 12 to 14 and 17 were not drawn again on the new bench.
+- 34 distinct survivors of seeds 1 to 17 and 23 of seeds 18 to 26 have no case; their reasons are not
+  proved.
+- The case with a reserved descriptor targets no drawn mutant.
+- On the final bench only the default draw and seeds 19, 20, 24 and 26 were drawn. Seeds 7, 8, 11, 15,
+  16 and 25 were drawn on the first round's bench, and the other seeds not again.
+- The first version of the second round's bench failed in the sign-off's simulator on a null handle in
+  one condition; the condition was split and the runs above are on the fixed bench.
