@@ -21,9 +21,9 @@ the ECO'd layout and ended in **SIGNOFF PASS** for `cse_metal_1200mhz` and `cse_
 antenna, rebuilt, levels and faults not applicable; record 19 of 19 and goals 13 of 13 each), with
 every own step on the ECO'd layout passed, 22 of 22 in 134 minutes (section Releases). No cell was
 added, removed, moved or resized and 16 nets were rerouted; its 2.0 DEF, ECO'd DEF and LEF equal those
-of the record runs byte for byte. Later commits add bench cases for mutant survivors (79059d1) and give
-the ECO'd database the layers' resistance (58dccfa); neither changes the layout or its sign-off runs,
-and each was checked as the section Status says.
+of the record runs byte for byte. Later commits add bench cases for mutant survivors (79059d1 and 743fb73)
+and give the ECO'd database the layers' resistance (58dccfa); none changes the layout or its sign-off
+runs, and each was checked as the section Status says.
 
 The 2.0 layout stays signed off from the same sources: in this release's work `cse` was recorded again
 at 943 ps (SIGNOFF PASS, 28 passed) and `cse_1200mhz` run again in full (SIGNOFF PASS, 29 passed, record
@@ -57,8 +57,8 @@ estimates. Where the two grades differ, both are given.
 | about 50,000 cells and 18 SRAM macros | 50,224 cells in the reference netlist (the 2.0 synthesis with the six spares of the delta), 72,464 placed as at 2.0 with 525 spare cells, 6 of them now used, and 75 ties | record runs, sign-off size |
 | DRC and LVS | 0 violations on the windows that the sign-off's deck runs (85,398 markers of rules that stock blocks break too are not judged); LVS passed; router 0 violations | record runs, sign-off drc, lvs, routing |
 | equivalence | final netlist equal to the reference netlist; RTL equal to the final netlist, 119 of 43,432 points on random cycles (the formatter's `descriptor_words`, as at 1.1); the delta-applied netlist proved equal to the patched RTL by the equivalence tool | record runs, sign-off equiv and rtl; `make metal-delta-proof` |
-| coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20; the new assign had two mutants in extra draws, both caught, the changed `STATUS` case item none in seeds 1 to 26 (open); the bench cases of 79059d1 catch five survivors of the extra draws, and both configurations keep 100% of lines and branches and 30 of 30 and 20 of 20 on that bench | record runs; extra draws in `runs/021-mutant-draws.csv`; function sign-off runs at 79059d1 (record "Survivors of the mutant draws on the 2.1 bench") |
-| CI | `make ci` passed 16 of 16 steps in 20 minutes from a clean clone of 6cec6e4 with an empty HOME, beside sign-off runs on the same machine | commit 6cec6e4 |
+| coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20; the new assign had two mutants in extra draws, both caught, the changed `STATUS` case item none in seeds 1 to 26 (open); the bench cases of 79059d1 and 743fb73 catch ten survivors of the extra draws, and both configurations keep 100% of lines and branches and 30 of 30 and 20 of 20 on that bench | record runs; extra draws in `runs/021-mutant-draws.csv`; function sign-off runs at 79059d1 and 743fb73 (record "Survivors of the mutant draws on the 2.1 bench") |
+| CI | `make ci` passed 16 of 16 steps in 20 minutes from a clean clone of 58dccfa with an empty HOME, beside a sign-off run on the same machine | commit 58dccfa |
 
 ## Status
 
@@ -83,12 +83,13 @@ Closed in release 2.1:
 - `make signoff` from a clean clone, both ECO configurations signed off in one run: the two sign-off
   runs now go one after the other, since side by side they ran out of the machine's 47 GB and the kernel
   ended one of them in two earlier clean runs.
-- Bench cases for mutant survivors (79059d1, record "Survivors of the mutant draws on the 2.1 bench"):
-  idle save and write-back marks after every reset, `rr_ready` after a last beat taken behind a stray,
-  a surplus payload taken with the write-back held, and a staged payload sent as one burst. The five
-  survivors that they target are caught when their seeds are drawn again, and a sixth (`sv_last` left
-  out of reset, seed 25) with them. `signoff run --only lock,design,bench,coverage,gatesim,mutants`
-  passed for both ECO configurations on that bench.
+- Bench cases for mutant survivors (79059d1 and 743fb73, record "Survivors of the mutant draws on the
+  2.1 bench"): idle save and write-back marks after every reset, `rr_ready` after a last beat taken
+  behind a stray, a surplus payload taken with the write-back held, a staged payload sent as one burst,
+  counters past bit 7, a bad command taken in cycle L1 of a reset on each queue entry, and a reset with a
+  reserved descriptor decoded. The nine survivors that they target are caught when their seeds are drawn
+  again, and a tenth (`sv_last` left out of reset, seed 25) with them. `signoff run --only
+  lock,design,bench,coverage,gatesim,mutants` passed for both ECO configurations on each bench.
 - The ECO'd database sets the layers' resistance again after its DEF is read, as the flow does, so our
   extraction no longer guesses the vias' resistance and the clock arrivals of 2.1 equal 2.0's (mean
   230.8 ps at SS, where 236.3 ps was read before); the final DEF and LEF are unchanged (record "Layer
@@ -101,14 +102,15 @@ Open:
 - The changed `STATUS` case item of the RTL patch had no mutant in the sign-off command's default draw
   and seeds 1 to 26 (`runs/021-mutant-draws.csv`). A hand-made copy with the bit forced to 0 fails
   the bench, but that is no draw of the command.
-- Mutant survivors on lines unchanged since 2.0: 34 distinct survivors of seeds 1 to 17 have no bench
-  case, each with a reason from reading that is not proved (clock-gate enables forced on, extra
-  descriptor reads, one-cycle shifts that the specification does not fix, a counter bit beyond a run's
-  length); the survivors of seeds 18 to 26 were not analysed, among them a staging macro's write enable
-  stuck at 1. Every draw passed its bars; seed 26 passed with 26 of 30 against a bar of 85%.
-- `make signoff` was not run as a whole at 79059d1 or 58dccfa. Their changes are the bench and the ECO'd
-  database's layer resistance: the function sign-off ran on the new bench, and the ECO stage, views and
-  own checks ran again after the fix, with the final DEF, netlist and LEF unchanged.
+- Mutant survivors on lines unchanged since 2.0: 34 distinct survivors of seeds 1 to 17 and 23 of seeds
+  18 to 26 have no bench case, each with a reason from reading that is not proved (clock-gate enables
+  forced on, extra descriptor reads, one-cycle shifts that the specification does not fix, a counter
+  bit beyond a run's length, a staging macro's write enable that its own gated clock masks). Every
+  draw passed its bars; seed 26 passed with 27 of 30 against a bar of 85%. The case with a reserved
+  descriptor targets no drawn mutant.
+- `make signoff` was not run as a whole at 79059d1, 58dccfa or 743fb73. Their changes are the bench and
+  the ECO'd database's layer resistance: the function sign-off ran on each new bench, and the ECO stage,
+  views and own checks ran again after the fix, with the final DEF, netlist and LEF unchanged.
 - The delta's proof ran after the first route session rather than before any layout work, and the
   slack of the new paths was measured, not estimated, in the plan.
 - The router put one M2 patch on the decode net away from its branch.
@@ -117,8 +119,8 @@ Open:
 - The held-back shares of the 2.0 global route came from five settings tried on one database, and the
   router's own estimate of the die above what detailed routing can fill is about 12%.
 - Each tie cell holds up to 16 spare inputs, which the repair warns about and leaves as they are.
-- CI takes about 20 minutes on a loaded machine; it was not timed on an idle one. Its last local run
-  was on 6cec6e4, before the bench's cases around a reset.
+- CI takes about 20 minutes on a loaded machine; it was not timed on an idle one. Its last complete
+  local run was on 58dccfa, before the second round of bench cases.
 - `make signoff-base` was not run again as one command on the release commit; its parts were (the two
   base sign-off runs and the base's own checks, record "Release 2.1").
 - The drop is static and estimated with the memories' Liberty and the specification's memory power;
