@@ -58,7 +58,7 @@ estimates. Where the two grades differ, both are given.
 | DRC and LVS | 0 violations on the windows that the sign-off's deck runs (85,398 markers of rules that stock blocks break too are not judged); LVS passed; router 0 violations | record runs, sign-off drc, lvs, routing |
 | equivalence | final netlist equal to the reference netlist; RTL equal to the final netlist, 119 of 43,432 points on random cycles (the formatter's `descriptor_words`, as at 1.1); the delta-applied netlist proved equal to the patched RTL by the equivalence tool | record runs, sign-off equiv and rtl; `make metal-delta-proof` |
 | coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20; the new assign had two mutants in extra draws, both caught, the changed `STATUS` case item none in seeds 1 to 26 (open); the bench cases of 79059d1 and 743fb73 catch ten survivors of the extra draws, and both configurations keep 100% of lines and branches and 30 of 30 and 20 of 20 on that bench | record runs; extra draws in `runs/021-mutant-draws.csv`; function sign-off runs at 79059d1 and 743fb73 (record "Survivors of the mutant draws on the 2.1 bench") |
-| CI | `make ci` passed 16 of 16 steps in 20 minutes from a clean clone of 58dccfa with an empty HOME, beside a sign-off run on the same machine | commit 58dccfa |
+| CI | `make ci` passed 16 of 16 steps in 19 minutes from a clean clone of 743fb73 with an empty HOME, beside a sign-off run on the same machine (and in 20 minutes at 58dccfa) | commits 743fb73, 58dccfa |
 
 ## Status
 
@@ -119,8 +119,7 @@ Open:
 - The held-back shares of the 2.0 global route came from five settings tried on one database, and the
   router's own estimate of the die above what detailed routing can fill is about 12%.
 - Each tie cell holds up to 16 spare inputs, which the repair warns about and leaves as they are.
-- CI takes about 20 minutes on a loaded machine; it was not timed on an idle one. Its last complete
-  local run was on 58dccfa, before the second round of bench cases.
+- CI takes about 20 minutes on a loaded machine; it was not timed on an idle one.
 - `make signoff-base` was not run again as one command on the release commit; its parts were (the two
   base sign-off runs and the base's own checks, record "Release 2.1").
 - The drop is static and estimated with the memories' Liberty and the specification's memory power;
