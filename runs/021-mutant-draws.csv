@@ -30,3 +30,6 @@ mutants_seed23,23,"93.333 % (at least 85), 28 of 30 caught (2 others proved equi
 mutants_seed24,24,"96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)","90 % (at least 70), 18 of 20 caught (1 others proved equivalent)",none,,,,,
 mutants_seed25,25,"93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",none,,,,,
 mutants_seed26,26,"86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed27,27,"96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)","100 % (at least 70), 20 of 20 caught (1 others proved equivalent)",none,,,,,
+mutants_seed28,28,"93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",none,,,,,
+mutants_seed29,29,"93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)","95 % (at least 70), 19 of 20 caught (1 others proved equivalent)",none,,,,,

@@ -102,3 +102,10 @@ default-943ps,second-round,"100 % (at least 85), 30 of 30 caught (2 others prove
 26,second-round,"90 % (at least 85), 27 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",91,control,cse_sequencer.sv:178,"u_sequencer.needs_table[0] stuck at 0 in 'needs_table[!head]', in the logic of u_sequencer.table_grant"
 26,second-round,"90 % (at least 85), 27 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",94,control,cse_formatter.sv:738,"'restore_state == RESTORE_PAYLOAD' stuck at 1, in the logic of u_formatter.refill_done"
 26,second-round,"90 % (at least 85), 27 of 30 caught (1 others proved equivalent)","85 % (at least 70), 17 of 20 caught (0 others proved equivalent)",98,control,cse_sequencer.sv:173,"'entry_phase[head] != PHASE_FINISHED' inverted, in the logic of u_sequencer.head_blocks"
+27,second-round,"96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)","100 % (at least 70), 20 of 20 caught (1 others proved equivalent)",4,all,cse_intake.sv:242,"bit 1 of the value after 'compact[half][slot] = compact[half][slot] | LANE_BITS'(unit);' stuck at 1, in the logic of u_intake.compact (Yosys's $mux, pin Y, bit 1 of 2)"
+28,second-round,"93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",5,all,cse.sv:340,"u_formatter.next_beat[0] stuck at 0 in 'drain_read_half == 1'(bank / 8)', in the logic of bank_read_valid"
+28,second-round,"93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",7,all,cse_clock_gate.sv:9,gen_bank[0].u_bank.u_sram.u_read_gate.scan_en inverted at pin SE of gen_bank[13].u_bank.u_write_register_gate.u_icg
+28,second-round,"93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)","95 % (at least 70), 19 of 20 caught (0 others proved equivalent)",107,control,cse_sequencer.sv:300,"u_sequencer.restore_ring_finish inverted in 'save_ring_finish || restore_ring_finish', in the logic of u_sequencer.ring_busy"
+29,second-round,"93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)","95 % (at least 70), 19 of 20 caught (1 others proved equivalent)",6,all,cse_sequencer.sv:246,"gen_bank[0].u_bank.reset_n stuck at 1 in 'if (!reset_n) begin', in the logic of u_sequencer.entry_phase"
+29,second-round,"93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)","95 % (at least 70), 19 of 20 caught (1 others proved equivalent)",11,all,cse_sram_2p_64x64.sv:33,gen_bank[3].u_bank.write_pending stuck at 1 at pin wen_in of gen_bank[3].u_bank.u_sram.u_macro
+29,second-round,"93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)","95 % (at least 70), 19 of 20 caught (1 others proved equivalent)",92,control,cse_intake.sv:212,"u_reset_pipe.unit_reset_n[0] stuck at 1 in 'high_valid <= 1'b0;', in the logic of u_intake.high_valid"

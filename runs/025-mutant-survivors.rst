@@ -257,7 +257,10 @@ Failed or unchecked
 - 34 distinct survivors of seeds 1 to 17 and 23 of seeds 18 to 26 have no case; their reasons are not
   proved.
 - The case with a reserved descriptor targets no drawn mutant.
-- On the final bench only the default draw and seeds 19, 20, 24 and 26 were drawn. Seeds 7, 8, 11, 15,
+- Seeds 27 to 29 were drawn on the final bench for the changed ``STATUS`` case item, which none of them
+  hit. They passed their bars with 7 survivors together, among them another staging macro's write
+  enable and a reset of ``high_valid``, which were not analysed.
+- On the final bench only the default draw and seeds 19, 20, 24, 26 and 27 to 29 were drawn. Seeds 7, 8, 11, 15,
   16 and 25 were drawn on the first round's bench, and the other seeds not again.
 - The first version of the second round's bench failed in the sign-off's simulator on a null handle in
   one condition; the condition was split and the runs above are on the fixed bench.

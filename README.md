@@ -57,7 +57,7 @@ estimates. Where the two grades differ, both are given.
 | about 50,000 cells and 18 SRAM macros | 50,224 cells in the reference netlist (the 2.0 synthesis with the six spares of the delta), 72,464 placed as at 2.0 with 525 spare cells, 6 of them now used, and 75 ties | record runs, sign-off size |
 | DRC and LVS | 0 violations on the windows that the sign-off's deck runs (85,398 markers of rules that stock blocks break too are not judged); LVS passed; router 0 violations | record runs, sign-off drc, lvs, routing |
 | equivalence | final netlist equal to the reference netlist; RTL equal to the final netlist, 119 of 43,432 points on random cycles (the formatter's `descriptor_words`, as at 1.1); the delta-applied netlist proved equal to the patched RTL by the equivalence tool | record runs, sign-off equiv and rtl; `make metal-delta-proof` |
-| coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20; the new assign had two mutants in extra draws, both caught, the changed `STATUS` case item none in seeds 1 to 26 (open); the bench cases of 79059d1 and 743fb73 catch ten survivors of the extra draws, and both configurations keep 100% of lines and branches and 30 of 30 and 20 of 20 on that bench | record runs; extra draws in `runs/021-mutant-draws.csv`; function sign-off runs at 79059d1 and 743fb73 (record "Survivors of the mutant draws on the 2.1 bench") |
+| coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20; the new assign had two mutants in extra draws, both caught, the changed `STATUS` case item none in seeds 1 to 29 (open); the bench cases of 79059d1 and 743fb73 catch ten survivors of the extra draws, and both configurations keep 100% of lines and branches and 30 of 30 and 20 of 20 on that bench | record runs; extra draws in `runs/021-mutant-draws.csv`; function sign-off runs at 79059d1 and 743fb73 (record "Survivors of the mutant draws on the 2.1 bench") |
 | CI | `make ci` passed 16 of 16 steps in 19 minutes from a clean clone of 743fb73 with an empty HOME, beside a sign-off run on the same machine (and in 20 minutes at 58dccfa) | commits 743fb73, 58dccfa |
 
 ## Status
@@ -100,13 +100,14 @@ Closed in release 2.1:
 
 Open:
 - The changed `STATUS` case item of the RTL patch had no mutant in the sign-off command's default draw
-  and seeds 1 to 26 (`runs/021-mutant-draws.csv`). A hand-made copy with the bit forced to 0 fails
+  and seeds 1 to 29 (`runs/021-mutant-draws.csv`), though the line carries two cells that a draw can
+  hit. A hand-made copy with the bit forced to 0 fails
   the bench, but that is no draw of the command.
 - Mutant survivors on lines unchanged since 2.0: 34 distinct survivors of seeds 1 to 17 and 23 of seeds
   18 to 26 have no bench case, each with a reason from reading that is not proved (clock-gate enables
   forced on, extra descriptor reads, one-cycle shifts that the specification does not fix, a counter
-  bit beyond a run's length, a staging macro's write enable that its own gated clock masks). Every
-  draw passed its bars; seed 26 passed with 27 of 30 against a bar of 85%. The case with a reserved
+  bit beyond a run's length, a staging macro's write enable that its own gated clock masks); the 7
+  survivors of seeds 27 to 29, drawn on the final bench, were not analysed. Every draw passed its bars; seed 26 passed with 27 of 30 against a bar of 85%. The case with a reserved
   descriptor targets no drawn mutant.
 - `make signoff` was not run as a whole at 79059d1, 58dccfa or 743fb73. Their changes are the bench and
   the ECO'd database's layer resistance: the function sign-off ran on each new bench, and the ECO stage,
