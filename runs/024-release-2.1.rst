@@ -59,15 +59,15 @@ at 943 ps) in both grades. The ``cse`` configuration was recorded again on the 2
 (SIGNOFF PASS, 28 passed) before these runs, and ``cse_1200mhz``, whose configuration did not change,
 was run again on the 2.0 layout in full: ``SIGNOFF PASS cse_1200mhz: 29 passed`` with record 19 of 19 and goals 8 of 8, and the base's own checks
 (``make final-checks`` with the notes' tables written to a copy in its build folder) passed 11 of 11.
-These are the parts of ``make signoff-base``; the target itself was not run again as one command on
-the release commit.
+These are the parts of ``make signoff-base``, which was then run as one command on the release commit
+(below).
 
 The first run of ``cse_metal`` was killed by the kernel for want of memory, beside the run of
 ``cse_metal_1200mhz``, a CI run and two mutant draws, and was run again alone.
 
 CI (``.ci/run``) on a clean clone of 6cec6e4 with an empty HOME passed 16 of 16 steps in 20 minutes
-beside two sign-off runs; the later commits change the bench's reset cases, the specification and
-records.
+beside two sign-off runs. It passed 16 of 16 again at 58dccfa (20 minutes) and at 743fb73 (19
+minutes), each beside a sign-off run.
 
 Release run
 -----------
@@ -118,3 +118,30 @@ tools, ran ``make signoff`` in 134 minutes, 22 of 22 steps passed:
 Both matched their records (19 of 19) and goals (13 of 13). Its 2.0 DEF, ECO'd DEF and LEF equal those
 of the record runs byte for byte, and the LEF equals that of 2.0. A record-by-record comparison of the ECO'd GDS with the record
 build's found only the dates of the library and its 276 structures different.
+
+In the same clone, ``make signoff-base`` then signed off the 2.0 layout as one command in 119 minutes,
+14 of 14 steps passed:
+
+.. code-block:: text
+
+   PASS gds (5 s)
+   PASS signoff-views (239 s)
+   PASS signoff-runs (6463 s)
+   PASS final-scan-sim (10 s)
+   PASS final-x-sim (11 s)
+   PASS final-vt-share (1 s)
+   PASS final-check-placement (201 s)
+   PASS final-pin-order (2 s)
+   PASS final-figures (51 s)
+   PASS final-integration-figures (64 s)
+   PASS test-view-read-back (40 s)
+   PASS test-integration-figures (24 s)
+   PASS test-final-pin-order (3 s)
+   PASS final-spare-cells (7 s)
+   14 passed, 0 failed or open
+
+   SIGNOFF PASS cse_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both matched their records (19 of 19) and goals (8 of 8): setup +40.5 ps at 833 ps and +150.5 ps at
+943 ps, hold +9.6 ps at FF, 100.2 and 88.7 mW, drop 0.626% and 0.554%.

@@ -260,3 +260,12 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 0
      - as the record runs; DEFs and LEF byte-equal to theirs
+   * - Release 2.1 (make signoff-base)
+     - 8814656
+     - make signoff-base in the same clean clone: views, SIGNOFF PASS of cse_1200mhz and cse (record 19 of 19 each), own checks, 14 of 14 steps
+     - +40.5 (833 ps), +150.5 (943 ps)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - drop 0.63% (1.2 GHz), 0.55% (1.06 GHz)

@@ -25,9 +25,9 @@ of the record runs byte for byte. Later commits add bench cases for mutant survi
 and give the ECO'd database the layers' resistance (58dccfa); none changes the layout or its sign-off
 runs, and each was checked as the section Status says.
 
-The 2.0 layout stays signed off from the same sources: in this release's work `cse` was recorded again
-at 943 ps (SIGNOFF PASS, 28 passed) and `cse_1200mhz` run again in full (SIGNOFF PASS, 29 passed, record
-19 of 19), and the base's own checks passed 11 of 11 (record "Release 2.1").
+The 2.0 layout stays signed off from the same sources: `make signoff-base` in the same clean clone of
+8814656 ended in SIGNOFF PASS for `cse_1200mhz` and `cse` (29 passed each, record 19 of 19, `cse` at
+943 ps), with its own checks passed, 14 of 14 steps in 119 minutes (record "Release 2.1").
 
 ## Targets and results
 
@@ -80,6 +80,8 @@ Closed in release 2.1:
   south 62.2 ps at 2.0, where 112, 54 and 3 were stated; the corrected figures of releases 1.0 to 2.0
   are in the notes (record "Input setup sign in the integration figures").
 - The tools' own messages moved into `tools/` (R3).
+- `make signoff-base` as one command on the release commit: SIGNOFF PASS for `cse_1200mhz` and `cse`
+  and the base's own checks, 14 of 14 steps.
 - `make signoff` from a clean clone, both ECO configurations signed off in one run: the two sign-off
   runs now go one after the other, since side by side they ran out of the machine's 47 GB and the kernel
   ended one of them in two earlier clean runs.
@@ -121,8 +123,6 @@ Open:
   router's own estimate of the die above what detailed routing can fill is about 12%.
 - Each tie cell holds up to 16 spare inputs, which the repair warns about and leaves as they are.
 - CI takes about 20 minutes on a loaded machine; it was not timed on an idle one.
-- `make signoff-base` was not run again as one command on the release commit; its parts were (the two
-  base sign-off runs and the base's own checks, record "Release 2.1").
 - The drop is static and estimated with the memories' Liberty and the specification's memory power;
   dynamic drop and current density are not analysed. The SRAM macros have typical views only.
 - Unchanged from 1.2: bench limits (restore timing bound one edge above the design, ring-fill rule in
@@ -213,7 +213,8 @@ equivalence checker, each with the step it runs), OpenROAD and KLayout for pictu
 the GDS merge and the GDS read-back, Verilator, SymbiYosys with Yices for the property proof, `patch`,
 and the machine's `signoff` command, which is the project's sign-off. `build/` is the build folder; it
 may be a link to a larger disk. The flow runs at four threads (`THREADS`), and its results repeat at
-that count; a sign-off run takes eight jobs (`SIGNOFF_JOBS`).
+that count; a sign-off run takes eight jobs (`SIGNOFF_JOBS`) and up to about 25 GB, so `make signoff` and
+`make signoff-base` run their two configurations one after the other.
 
 ## Layout of the repository
 
