@@ -2,12 +2,10 @@ include tools/tools.mk
 
 DESIGN := cse
 BUILD ?= build/$(DESIGN)
-# A functional ECO and the metal-only ECO of release 2.1 start from the routed database of the base build and
-# have no flow stages of their own.
+# A functional ECO starts from the routed database of the base build and has no flow stages of its own.
 ECO_START := build/$(DESIGN)
 ECO_BUILD := build/$(DESIGN)_eco
-METAL_BUILD := build/$(DESIGN)_metal
-BASE_FLOW := $(if $(filter $(ECO_BUILD) $(METAL_BUILD),$(BUILD)),,yes)
+BASE_FLOW := $(if $(filter $(ECO_BUILD),$(BUILD)),,yes)
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(foreach file,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(RTL_LIST)),$(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
 SDC_FILES := constraints/cse_common.sdc constraints/cse_func.sdc constraints/cse_shift.sdc
@@ -249,42 +247,26 @@ test-view-read-back: $(BUILD)/views/done
 	MAKE='$(MAKE)' KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' scripts/test_view_read_back.sh $(BUILD)/views $(BUILD)/view_tests
 
 # SIGNOFF
-# Release 2.1 is the metal-only ECO on the 2.0 layout, judged by cse_metal_1200mhz with the 1.2 GHz grade's
-# limits and by cse_metal with the specification's limits at 1.06 GHz. The 2.0 layout itself stays judged by
-# cse_1200mhz and cse. Each configuration times its own grade's period and has its own output folder; a base
-# build folder other than the default gets copies of the base configurations with its own paths.
-METAL_FLOW := $(if $(filter $(METAL_BUILD),$(BUILD)),yes)
-GRADE := $(if $(METAL_FLOW),cse_metal_1200mhz,cse_1200mhz)
-SIGNOFF_NAMES := $(GRADE) $(if $(METAL_FLOW),cse_metal,cse)
+# One layout judged at both grades: cse_1200mhz with the 1.2 GHz grade's limits and cse with the
+# specification's at 1.06 GHz. Each configuration times its own grade's period and has its own output folder;
+# a build folder other than the default gets copies of the configurations with its own paths.
+GRADE := cse_1200mhz
+SIGNOFF_NAMES := $(GRADE) cse
 SIGNOFF_ONLY ?= slack,electrical
 # Jobs of a sign-off run, which reads the layout and changes nothing in it
 SIGNOFF_JOBS ?= 8
-own_configs = $(filter build/cse $(METAL_BUILD),$(BUILD))
+own_configs = $(filter build/cse,$(BUILD))
 signoff_config = $(if $(own_configs),signoff/$(1).toml,$(BUILD)/$(1).toml)
 signoff_out = $(BUILD)/signoff$(if $(filter $(GRADE),$(1)),,_$(1))
 $(BUILD)/%.toml: signoff/%.toml
 	sed -e 's|"build/cse/|"$(BUILD)/|' -e '/^include/a name = "$*"' $< > $@
 
-# The delivered block is release 2.1: the 2.0 flow to GDS, the ECO's sources, its delta and the delta's proof,
-# the ECO on the routed 2.0 database, the views of the ECO'd layout, every sign-off check of both ECO
-# configurations and our own checks on the ECO'd layout, each reported in the summary before the target
-# fails. Only SIGNOFF PASS passes: SIGNOFF OPEN is reported as OPEN and fails the target too, since the
-# block is then not signed off. signoff-base runs the same on the 2.0 layout alone, whose integration
-# tables go to a copy of the notes in its build folder.
+# The delivered block: the flow to GDS, the views, every sign-off check of both configurations and our own
+# checks on the final layout, each reported in the summary before the target fails. Only SIGNOFF PASS
+# passes: SIGNOFF OPEN is reported as OPEN and fails the target too, since the block is then not signed off.
 CHECK_STEPS = signoff-views signoff-runs $(FINAL_CHECKS)
-METAL_STEPS = gds metal-src metal-delta metal-synth metal-delta-proof metal-layout metal-gds metal-picture metal-paths \
-    $(addprefix metal.,$(CHECK_STEPS))
 signoff:
-	@MAKE='$(MAKE)' scripts/run_steps.sh $(METAL_BUILD)/signoff_summary.txt $(METAL_BUILD)/signoff_logs $(METAL_STEPS)
-
-signoff-base:
-	@MAKE='$(MAKE)' INTEGRATION_DOC=$(BUILD)/integration/integration.rst scripts/run_steps.sh \
-	    $(BUILD)/signoff_summary.txt $(BUILD)/signoff_logs gds $(CHECK_STEPS)
-
-# A step on the ECO's build, with the patched RTL for the four-state run and the used spares for their check
-metal.%:
-	$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) X_SIM_RTL_LIST=$(METAL_SRC)/files.f \
-	    SPARE_USED=$(METAL_BUILD)/delta/mapping.txt $*
+	@MAKE='$(MAKE)' scripts/run_steps.sh $(BUILD)/signoff_summary.txt $(BUILD)/signoff_logs gds $(CHECK_STEPS)
 
 # A failed flow has left no final stage, so the views do not try to build it once more.
 signoff-views:
@@ -387,6 +369,7 @@ final-pin-order:
 	    > $(FINAL_CHECKS_DIR)/pin_order_signals.csv
 	grep -v '^#' doc/pin_order.csv | cut -d, -f1,3- > $(FINAL_CHECKS_DIR)/pin_order_delivered.csv
 	diff $(FINAL_CHECKS_DIR)/pin_order_delivered.csv $(FINAL_CHECKS_DIR)/pin_order_signals.csv
+	scripts/pin_sequence.py check $(FINAL_CHECKS_DIR)/pin_order.csv $(PIN_SEQUENCE)
 
 # Two pins swapped in a copy of the final DEF must fail the comparison, which names them.
 test-final-pin-order:
@@ -519,23 +502,18 @@ x-sim-selftest:
 # CONTINUOUS INTEGRATION
 # The test command. Each step runs even when an earlier one failed, and the last line counts them. The checks
 # that read only sources and cases run beside those that build on the flow through placement.
-# The function checks are those of the delivered design, release 2.1; the base's bench is locked and unchanged.
 CI_STEPS := ci-signoff granule-check x-sim-selftest test-vt-share test-route-overflow test-figures \
-    -- ci-flow ci-early equivalence ci-metal-delta-proof test-check-placement scan-sim-ci x-sim scan-sim-selftest \
-    pin-order-check test-spare-cells
+    -- ci-flow ci-early equivalence test-check-placement scan-sim-ci x-sim scan-sim-selftest \
+    pin-order-check test-pin-order test-spare-cells
 
-.PHONY: ci ci-signoff ci-metal-delta-proof ci-early granule-check flags-proof scan-sim-ci pin-order pin-order-check test-route-overflow final-figures \
+.PHONY: ci ci-signoff ci-early granule-check flags-proof scan-sim-ci pin-order pin-order-check test-pin-order test-route-overflow final-figures \
     final-integration-figures
 
 ci:
 	scripts/run_checks.sh $(CI_STEPS)
 
-ci-signoff: metal-src
-	signoff run signoff/cse_metal_1200mhz.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-
-# The ECO's delta mapped from the placed 2.0 database and proved against the patched RTL
-ci-metal-delta-proof: ci-flow
-	$(MAKE) --no-print-directory metal-delta-proof METAL_START_STAGE=detail_place
+ci-signoff:
+	signoff run signoff/$(GRADE).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-early: ci-flow
 	signoff run signoff/$(GRADE).toml -j $(THREADS) --early $(BUILD)/ci/cse.def --out build/signoff/early
@@ -556,17 +534,31 @@ granule-check:
 flags-proof:
 	scripts/flags_proof.sh $(RTL_LIST) build/checks/flags
 
-# The pin order for the shader-core owner, from the floorplan.
+# The pin order for the shader-core owner, from the floorplan: positions as built, and along each edge the
+# sequence of names and layers delivered at release 2.0 (doc/pin_sequence.csv).
+PIN_SEQUENCE := doc/pin_sequence.csv
 pin-order: $(BUILD)/floorplan/done
 	scripts/pin_order.py $(BUILD)/floorplan/cse.def doc/pin_order.csv
 
 pin-order-check: $(BUILD)/floorplan/done
 	scripts/pin_order.py $(BUILD)/floorplan/cse.def build/checks/pin_order.csv
 	diff -I '^#' doc/pin_order.csv build/checks/pin_order.csv
+	scripts/pin_sequence.py check build/checks/pin_order.csv $(PIN_SEQUENCE)
+
+# Two pins swapped in a copy of the floorplan DEF must fail the sequence check, which names them.
+test-pin-order: $(BUILD)/floorplan/done
+	rm -rf build/checks/pin_order_tests && mkdir -p build/checks/pin_order_tests
+	python3 tests/cases/pin_order/pins_swapped/mutate.py $(BUILD)/floorplan/cse.def build/checks/pin_order_tests/cse.def
+	scripts/pin_order.py build/checks/pin_order_tests/cse.def build/checks/pin_order_tests/pin_order.csv
+	if scripts/pin_sequence.py check build/checks/pin_order_tests/pin_order.csv $(PIN_SEQUENCE) \
+	        > build/checks/pin_order_tests/log 2>&1; then \
+	    echo "FAIL pins_swapped: the sequence check passed"; exit 1; \
+	fi
+	grep -qF -f tests/cases/pin_order/pins_swapped/expect build/checks/pin_order_tests/log
+	echo "pass pins_swapped: $$(grep -m1 '^FAIL' build/checks/pin_order_tests/log)"
 
 include scripts/figures.mk
 include scripts/integration.mk
 
 # FUNCTIONAL ECO
 include eco/layout.mk
-include eco/metal.mk

@@ -5,7 +5,7 @@
       The spares that flow/spare_cells.tcl planned (its spare_cells.place, by default the one beside the
       DEF or in ../detail_place) are all in the DEF, on their planned place and orientation, FIXED, of
       combinational masters, every input on a tie net of a spare tie cell that drives nothing else, every
-      output unconnected. The spares that a metal-only ECO's mapping (scripts/metal_delta.py) uses have
+      output unconnected. The spares that a metal-only ECO's mapping uses have
       instead each pin on the net that the mapping gives and no other. Prints one FAIL line a fault and
       exits 1, or SPARE CHECK PASSED.
   spare_cells.py table DEF [--used MAPPING] [--lef LEF ...]
@@ -346,7 +346,7 @@ def main():
     parser.add_argument('command', choices=['check', 'table'])
     parser.add_argument('def_file', metavar='DEF')
     parser.add_argument('--plan', help='spare_cells.place of the detailed placement stage')
-    parser.add_argument('--used', help='mapping table of a metal-only ECO (scripts/metal_delta.py)')
+    parser.add_argument('--used', help='mapping table of a metal-only ECO')
     parser.add_argument('--lef', nargs='+', help='cell LEFs; by default those of flow/settings.tcl')
     args = parser.parse_args()
     return check(args) if args.command == 'check' else table(args)

@@ -71,13 +71,21 @@ figure = "bench_max_restore_latency_cycles"
 max = 6
 
 # OUTLINE
-# Frozen at RTL freeze: core 146.448 x 175.77 um from 48% utilization, with a 5.4 um margin for the supply ring.
+# Release 3.0 takes the shader core's smaller slot, 8% below the 2.0 outline of 29,338 um2. It is set from
+# the 2.0 layout's figures, where the 1.0 outline was set from a starting utilization of 48%.
 [[goal]]
 figure = "die_area_um2"
-max = 29338
+max = 27000
 
 [[goal]]
 figure = "die_aspect_ratio"
 value = "die_height_um / die_width_um"
 min = 1.0
 max = 1.3
+
+# POWER
+# No more than release 2.1 on the same workload (88.74 mW), with the 0.5 mW by which two implementations
+# of one RTL have differed.
+[[goal]]
+figure = "power_mw"
+max = 89.24
