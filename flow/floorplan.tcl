@@ -376,36 +376,23 @@ set open_east [open_stretches $notch_y [expr {min($core_top, $keepout_y0) - 1.0}
 place_edge $west west $open_sides $side_pin_layers
 place_edge $east east $open_east $side_pin_layers
 
-# South: scan pins below their chains' stretch of the core, the rest in order between them
+# South: the delivered sequence, each chain's scan pair after the count of other pins that settings give
 set south_other [list {*}[bits cmd_count 8] {*}[bits cmd_warp 5] cmd_restore cmd_valid cmd_ready cmd_done \
     rst_n core_clk scan_en \
     csr_req csr_write csr_ack {*}[bits csr_addr 11] {*}[bits csr_wdata 31] {*}[bits csr_rdata 31]]
-set south_count [expr {[llength $south_other] + 2 * $scan_chains}]
-set south_span [list [expr {$core_left + 1.0}] [expr {$core_right - 1.0}]]
-set south_slots [edge_slots $south_span $south_count]
-set taken {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set target [expr {$core_left + ($chain + 0.5) * $core_width / $scan_chains}]
-    set best -1
-    for {set i 0} {$i < $south_count - 1} {incr i} {
-        if {[dict exists $taken $i] || [dict exists $taken [expr {$i + 1}]]} continue
-        if {$best < 0 || abs([lindex $south_slots $i] - $target) < abs([lindex $south_slots $best] - $target)} {
-            set best $i
-        }
-    }
-    dict set taken $best "scan_in\[$chain\]"
-    dict set taken [expr {$best + 1}] "scan_out\[$chain\]"
+if {[llength $south_scan_after] != $scan_chains} {
+    error "south_scan_after places [llength $south_scan_after] scan pairs for $scan_chains chains"
 }
 set south {}
 set other 0
-for {set i 0} {$i < $south_count} {incr i} {
-    if {[dict exists $taken $i]} {
-        lappend south [dict get $taken $i]
-    } else {
-        lappend south [lindex $south_other $other]
-        incr other
-    }
+set chain 0
+foreach after $south_scan_after {
+    lappend south {*}[lrange $south_other $other [expr {$after - 1}]] "scan_in\[$chain\]" "scan_out\[$chain\]"
+    set other $after
+    incr chain
 }
+lappend south {*}[lrange $south_other $other end]
+set south_span [list [expr {$core_left + 1.0}] [expr {$core_right - 1.0}]]
 place_edge $south south $south_span $south_pin_layers
 
 set unplaced {}

@@ -73,9 +73,10 @@ set thread_count 4
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 
 # FLOORPLAN
-set target_utilization 0.48         ;# cells and macros over the core
-# Frozen outline: 48% of the synthesized cell and macro area at RTL freeze, 1.2:1
-set core_size {146.448 175.77}
+set target_utilization 0.48         ;# cells and macros over the core, for an outline not yet set
+# Release 3.0 outline for the shader core's 27,000 um2 slot, derived from the 2.0 layout's figures: four
+# channels of 18 um or more between eight banks in the width, the band, bank rows and strip in the height
+set core_size {139.32 169.02}
 set aspect_ratio 1.2                ;# height over width
 set core_margin 5.4                 ;# room for the supply ring
 set site asap7sc7p5t
@@ -87,11 +88,15 @@ set pin_corner_depth 6.0
 set min_tapped_row 14.0             ;# shorter rows beside a macro get no taps
 set channel_density 0.60            ;# registers in a channel between paired banks
 set band_track_use 0.65             ;# M2, M4 and M6 tracks taken by the nets across the band
-set band_bus_bits 2930              ;# nets across the band's busiest cut in the placed netlist
+set band_bus_bits 2760              ;# nets whose pin box crosses the band at x = 60 um, in the 2.0 final DEF
 set keepout_size 20.0               ;# northeast corner, only M7 crosses it
 set keepout_layers {M1 M2 M3 M4 M5 M6 M8 M9}
 set side_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
+# Other south pins ahead of each chain's scan_in and scan_out, chain 0 first: the sequence delivered at 2.0,
+# whose pins were then placed below their chains' share of a 146 um core. At a narrower core that rule would
+# move four scan pins past register port pins and onto the other layer.
+set south_scan_after {3 9 16 22 29 35 41 48 54 61 67 73 80 86 93 99}
 set pin_size 0.2                    ;# depth of a pin into the die
 
 set north_orient {MY R0}            ;# west and east bank of a pair
@@ -150,7 +155,9 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_clock_lead 20.0          ;# ps by which the memories' clock runs ahead of the registers at FF
 set macro_clock_levels 1
 set port_register_window 30.0       ;# ps, the clocks check's window on ASAP7
-set hold_margin 12.0                ;# ps; the flow's extraction reads FF hold about 7 ps better than sign-off's
+# The 6 ps hold floor that the block keeps for integration, plus the loss from the last hold repair to sign-off:
+# 2.6 ps at 2.0 (+12.2 ps at global route, +9.6 ps at sign-off at FF), rounded up.
+set hold_margin 10.0                ;# ps
 set setup_margin 20.0               ;# ps; two layouts of one RTL at 833 ps ended 14 ps apart in setup at global route
 
 # ROUTING
