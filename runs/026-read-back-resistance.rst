@@ -12,10 +12,9 @@ Cause
 The technology LEF gives no resistance. The flow sets the layers' resistance with the platform's RC
 script and our M8 and M9 values after the libraries are read, and the database keeps them. A DEF carries
 no technology values, so a database built from LEF and DEF has zero resistance on every layer. The
-extraction then says so and guesses the vias from their size::
-
-   2.0 database:  LPN-0085 The LEF gives no resistance for Pad V9
-   LEF and DEF:   LPN-0085 ... for M1 M2 V1 M3 V2 ... V8 Pad V9. It is guessed from their sizes
+extraction then says so and guesses the vias from their size. On the 2.0 database it found no
+resistance for the pad layer and V9 alone, and on the database built from LEF and DEF for every layer
+from M1 to V9 (the tools notes quote both lines).
 
 Wire resistance comes from the extraction rules and is the same in both, so only the vias change. In
 scratch sessions at SS on the 2.0 layout (extraction with the platform's rules, every register clock pin
