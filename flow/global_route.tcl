@@ -17,6 +17,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 file delete -force $out_dir/congestion_repaired.rpt
+
+# The router writes its congestion report from every marker in the database, so the first route's markers
+# are taken off here. Otherwise the report after the repairs shows edges that the final routes no longer
+# overfill, and the gate below judges routes that detailed routing never sees.
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $first_markers
+}
 global_route -start_incremental
 repair_design
 # One call for both: a setup repair on its own is taken back where it costs hold slack.
@@ -25,7 +33,7 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt \
-    -congestion_iterations $route_congestion_iterations
+    -congestion_iterations $route_congestion_iterations -verbose
 check_placement -verbose -report_file_name $out_dir/placement.rpt
 
 # ANTENNAS
