@@ -250,55 +250,118 @@ port and its register is the handshake of a ready input.
 Floorplan
 ---------
 
-The outline was frozen with the RTL: a core of 146.448 x 175.77 um (1.2:1) inside a 5.4 um margin for
-the supply ring, so the die is 157.248 x 186.57 um. Trial synthesis gave 7,859 um2 of cells and the
-macros take 4,495 um2, which is 48% of the core. After the review's fixes synthesis gives 50,609
-cells, 13,278 of them registers (7,931 um2, 48.3%).
+Release 3.0 takes the shader core's slot of at most 27,000 um2. The die is 150.12 x 179.82 um
+(26,994.6 um2, 1.198:1), with a core of 139.32 x 169.02 um inside a 5.4 um margin for the supply ring.
+Synthesis gives 7,939.5 um2 of cells and the macros take 4,495.4 um2, which is 52.8% of the core. The
+outline is a derivative's, set from the measured figures of the 2.0 layout rather than from a starting
+utilization. The 2.0 derivation, and where 3.0 departs from it, stays in record "Outline of release 3.0".
 
 - Bank rows: banks 0 to 7 in the north row and 8 to 15 in the south row, in facing pairs (``MY`` and
   ``R0`` in the north, ``R180`` and ``MX`` in the south), so that the pins of a pair face the
   channel between them. The backs of neighbouring pairs abut, and the outer banks touch the core's
   west and east edges. The north row stands against the core's top edge, apart from bank 7, which
   sits below the keep-out.
-- Channels: four, each 19.82 um. A channel holds its two banks' registers (145 a bank) at 60%
-  density, which with a 2 um halo beside each pin edge needs 10.3 um, and its rows must be long
-  enough for taps (14 um plus the halos). Eight banks of 8.37 um and four channels of 18 um leave
-  7.4 um, too little for tapped side strips, so it widens the channels. There are no side bands.
-- Crossbar band: 73.77 um between the rows, 58.17 um under bank 7. Counted in the placed netlist,
-  about 2,930 nets cross the band's busiest cut (near the middle of the die; this counts every net
-  with pins in the band, the bank buses and the port lanes included). M2, M4 and M6 give 64.2
-  horizontal tracks per um, so at 65% use the band needs 70.2 um. The east end under bank 7 carries
-  about 1,200 nets and needs 29 um.
+- Width: eight banks of 8.37 um on the site grid and four channels. A channel holds its two banks'
+  registers (145 a bank) at 60% density, which with a 2 um halo beside each pin edge needs 10.3 um,
+  and its rows must be at least 14 um long between the halos for taps, so a channel needs 18 um. The
+  channels take what the banks leave of the core, rounded down to a whole site less one: 18.036 um
+  each. There are no side strips.
+- Crossbar band: 67.02 um between the rows' halos, 51.42 um under bank 7. It is sized for the nets
+  that cross its busiest vertical cut on the 2.0 layout: nets whose pin box crosses the cut and
+  overlaps the rows, clocks and supply left out. The floorplan takes 2,760, and
+  ``scripts/band_crossings.py`` gives 2,758 on the final DEF. M2, M4 and M6 give 64.24 horizontal
+  tracks per um, so at 65% use the band needs 66.10 um, and 2,760 nets take 64.1% of the band.
 - South strip: the two descriptor macros (8.93 x 42 um), pins to the west, with an 18 um tapped
   channel between them, and the sequencer, register port and reset registers near the south pins.
+  The strip is 43 um high, as at 2.0.
 - Keep-out: 20 x 20 um at the northeast corner, a hard placement blockage with routing blocked on M1
   to M6, M8 and M9, and no pins. Only M7 crosses it, and the ring ends below it.
+- Pin corners: cells are kept off a 3 x 6 um box across each bank's pin edge where it meets the band,
+  since the banks' buses turn into the band there. The final stage removes the boxes before fill.
 
-Pins: west and east pins alternate between M4 and M6, ordered north to south, with each lane's read
-and write-back bits together. They take the stretches of the edge that no bank touches: the band
-and the south strip. The 1,044 west pins have 115 um (73.6 um beside the band and 41.8 um beside the
-south strip), one pin per 0.22 um on each layer, which is one M4 track in 4.6 and one M6 track in 3.4.
-The 1,070 east pins have 100 um below the keep-out and bank 7, one per 0.19 um on each layer (one M4
-track in 3.9, one M6 track in 2.9). The 133 south pins use M5 and M7.
+Pins keep the sequence of names and layers delivered at 2.0 on every edge, at new positions. West and
+east pins alternate between M4 and M6, ordered north to south, with each lane's read and write-back
+bits together. They take the stretches of the edge that no bank touches: the band and the south
+strip.
 
-Global route of the frozen outline with the first floorplan (north row below the keep-out's edge,
-a 58 um band and a 15 um strip above the north row) left 351 tracks of overflow. All of it was
-horizontal, at the banks' pin edges and the mouths of the channels. Those gcells lie over a macro,
-where M6 is the only horizontal layer, or beside 210 pins that take every second M4 track. The
-present floorplan and the global route's held-back shares (20% on M2, 25% on M3, 10% on M4 and 5%
-on M5 to M7, which carry no cell pins) are the result. The runs table gives the overflow of each
-step.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - open edge (um)
+     - pitch on each layer (um)
+   * - west
+     - 1,044
+     - M4, M6
+     - 108.95 (66.90 beside the band, 42.05 beside the strip)
+     - 0.209, one M4 track in 4.3, one M6 track in 3.3
+   * - east
+     - 1,070
+     - M4, M6
+     - 93.30 (51.26 below bank 7, 42.05 beside the strip)
+     - 0.174, one M4 track in 3.6, one M6 track in 2.7
+   * - south
+     - 133
+     - M5, M7
+     - 137.32
+     - 2.05 on M5, 2.08 on M7
+
+The south pins are placed in the delivered sequence, each chain's ``scan_in`` and ``scan_out`` after
+the count of other pins that ``south_scan_after`` gives. Placing them below their chain's share of the
+core, as at 2.0, would move four scan pins past register port pins and onto the other layer in a core
+narrower than about 145.3 um. ``make test-pin-order`` compares edge, sequence, name and layer with
+``doc/pin_sequence.csv`` and ignores positions, and its swapped-pins case must fail.
+
+Global route holds back 15% of M2 and 20% of M3 for the cells' pin access. M4 to M7 carry no cell
+pins and are not held back. The flow stops at global route while any gcell edge is over capacity.
 
 Power grid
 ----------
 
-M1 rails, M5 and M6 straps (M5 over the macros reaches their M4 supply pins), and an M7, M8 and M9
-mesh. M8 and M9 carry only supply, and no signal goes above M7. The block is fed on its M9 straps. The
-specification limits static drop to 2% per rail, with 2.0 mW per staging macro and 1.2 mW per
-descriptor macro. Sign-off adds these figures to the power that the macros' Liberty gives, about
-5.7 mW for a staging macro clocked on both ports every cycle, so the straps over the ring and their
-via arrays are sized for that sum. The clock gates on the macros' read and write clocks keep an idle
-port from drawing clock power.
+M1 rails, doubled on M2, M5 and M6 straps (M5 over the macros reaches their M4 supply pins), and an
+M7, M8 and M9 mesh. M8 and M9 carry only supply, and no signal goes above M7. The block is fed on its
+M9 straps, 1.6 um wide every 21.6 um, seven of each rail. Their positions are those of 1.0 to 2.1,
+measured from the die's west edge, so the core's landing points stand. The die is 7.1 um narrower, and
+the last strap of VDD now lies 1.7 um inside the core's east edge. The two straps at 138.2 and 141.4 um
+end below the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - notes
+   * - M5
+     - 0.12
+     - 2.7 (pairs), 1.35 over the macros
+     - offset 0.672 um keeps every pair 0.2 um from the memories' pin edges
+   * - M6
+     - 0.288
+     - 5.4
+     - 
+   * - M7
+     - 0.544
+     - 10.8, 4.0 over the macros
+     - 
+   * - M8
+     - 2.0
+     - 7.2
+     - three or four straps of each rail over every staging macro
+   * - M9
+     - 1.6
+     - 21.6
+     - VDD left edges at 11.8, 33.4, 55.0, 76.6, 98.2, 119.8, 141.4 um; VSS at 8.6, 30.2, 51.8, 73.4,
+       95.0, 116.6, 138.2 um
+
+The specification limits static drop to 2% per rail, with 2.0 mW per staging macro and 1.2 mW per
+descriptor macro (2.27 and 1.36 mW in the 1.2 GHz grade). Sign-off adds these figures to the power that
+the macros' Liberty gives, and the block holds its own drop to 1.0% per rail. The worst points are
+staging macros, whose current and grid are as at 2.0. The drop map of the 3.0 placement gives 0.58% at
+833 ps and 0.51% at 943 ps, with some cells' power missing (record "Outline of release 3.0"). The clock
+gates on the macros' read and write clocks keep an idle port from drawing clock power.
 
 Spare cells
 -----------

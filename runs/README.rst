@@ -269,3 +269,12 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 0
      - drop 0.63% (1.2 GHz), 0.55% (1.06 GHz)
+   * - Outline of release 3.0
+     - cb193fd
+     - floorplan to global route of the 3.0 outline; nets across the band, drop maps and hold buffers counted on the 2.0 layout and the 3.0 placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26,994.6 um2 die, 52.8% at synthesis; drop 0.58% (placed, estimate)
