@@ -168,7 +168,9 @@ without a room check, and the expansion's reads are released once the last writt
 sum is complete two cycles before the ring can be granted to the restore.
 
 The one-cycle path runs from the farthest bank's read register through a one-hot 32-to-1 word
-multiplexer (an AND-OR tree) to the lane register. With the bank ring compact around the band, its wire is about 90 um.
+multiplexer (an AND-OR tree) to the lane register. Any lane can take a word from any bank, so the
+path from bank 7 under the keep-out to the lane registers at the west end is the longest, about 220 um
+of Manhattan distance at 3.0 (record "Outline of release 3.0", section Crossbar path).
 
 Streams and commands
 --------------------
