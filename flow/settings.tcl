@@ -73,11 +73,12 @@ set thread_count 4
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 
 # FLOORPLAN
-set target_utilization 0.48         ;# cells and macros over the core, for an outline not yet set
 # Release 3.0 outline for the shader core's 27,000 um2 slot, derived from the 2.0 layout's figures: four
-# channels of 18 um or more between eight banks in the width, the band, bank rows and strip in the height
+# channels of 18 um or more between eight banks in the width, the band, bank rows and strip in the height.
+# It starts at 52.8% of the core, where the 1.0 outline was set from 48%.
+set target_utilization 0.528        ;# cells and macros over the core at synthesis
+set aspect_ratio 1.213              ;# core height over width
 set core_size {139.32 169.02}
-set aspect_ratio 1.2                ;# height over width
 set core_margin 5.4                 ;# room for the supply ring
 set site asap7sc7p5t
 set row_height 0.27
