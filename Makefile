@@ -48,7 +48,7 @@ VT_STAGES := place_repair cts global_route eco final
 VT_SHARE = scripts/vt_share.py $(1)/cse.v $(call SETTING,slvt_max_pct) $(call SETTING,macro_masters) > $(1)/vt_share.txt \
     || { cat $(1)/vt_share.txt; exit 1; }
 
-.PHONY: all synth $(LAYOUT_STAGES) checks check-placement test-check-placement test-vt-share test-port-clocks \
+.PHONY: all synth $(LAYOUT_STAGES) checks check-placement hold-buffers test-check-placement test-vt-share test-port-clocks \
     gds views signoff signoff-base signoff-timing ci-flow equivalence clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -113,6 +113,11 @@ check-placement: $(BUILD)/detail_place/done
 test-check-placement: $(BUILD)/detail_place/done
 	scripts/test_check_placement.sh $(BUILD)/detail_place/cse.def $(BUILD)/floorplan/floorplan.txt \
 	    $(BUILD)/check_tests
+
+# Hold cells by class in a stage's DEF
+HOLD_STAGE ?= cts
+hold-buffers:
+	HOLD_DEF=$(BUILD)/$(HOLD_STAGE)/cse.def openroad -exit -no_init scripts/hold_buffers.tcl
 
 test-vt-share:
 	scripts/test_vt_share.sh $(call SETTING,slvt_max_pct) $(call SETTING,macro_masters)
