@@ -31,7 +31,7 @@ PREVIOUS_final := eco
 
 # Stages that time at both corners share these scripts.
 SCENE_FILES := flow/scenes.tcl flow/reports.tcl flow/port_clocks.tcl
-EXTRA_cts := $(SCENE_FILES)
+EXTRA_cts := $(SCENE_FILES) flow/scan_reorder.tcl
 EXTRA_global_route := $(SCENE_FILES) scripts/route_overflow.py
 EXTRA_detail_route := $(SCENE_FILES)
 EXTRA_eco := $(SCENE_FILES)

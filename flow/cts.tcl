@@ -124,6 +124,10 @@ foreach {iterm climber} $climbers {
 puts "CLOCK TREE: [expr {[llength $climbers] / 2}] memory clock pins hung [lsort -integer -unique $levels] levels\
     above the leaves, aiming at [format %.1f $target] ps at the fast corner"
 
+# SCAN ORDER ON THE TREE
+estimate_parasitics -placement
+source flow/scan_reorder.tcl
+
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $out_dir/skew_tree.rpt
