@@ -43,7 +43,9 @@ set_scene $report_scene
 # joins the nearest leaf net with no clock gate before it, since its own net now feeds only the root. Gate or
 # pin then climbs the tree, at most macro_clock_levels, until the memory sees the clock macro_clock_lead ahead
 # of the registers' mean at the fast corner: the memories' inputs ask 50 ps of hold, and their read paths have
-# time to spare. Higher up the trunks run far from the memories and gain nothing.
+# time to spare. Above the leaf's parent the trunks run far from the memories, and a wire hung on them would slow
+# every register below, so from the second level the gate or pin takes a clock buffer of its own beside that
+# level's driver.
 proc tree_parent {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -107,22 +109,47 @@ foreach {iterm net} $macro_clocks {
 
 estimate_parasitics -placement
 set target [expr {[mean_clock_arrival $clock_port func_FF] - $macro_clock_lead}]
+set tap_master [[ord::get_db] findMaster $macro_clock_tap]
+set taps 0
 set levels {}
 foreach {iterm climber} $climbers {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set net [$climber getNet]
+    set tap ""
     set level 0
     while {$level < $macro_clock_levels && [clock_arrival $pin func_FF] > $target} {
-        set parent [tree_parent [$climber getNet]]
+        set parent [tree_parent $net]
         if {$parent eq ""} break
-        $climber disconnect
-        $climber connect $parent
-        estimate_parasitics -placement
+        set net $parent
         incr level
+        if {$level == 1} {
+            $climber disconnect
+            $climber connect $net
+        } else {
+            if {$tap eq ""} {
+                set tap [odb::dbInst_create $block $tap_master "memory_clock_tap_$taps"]
+                set tap_net [odb::dbNet_create $block "memory_clock_tap_net_$taps"]
+                $tap_net setSigType CLOCK
+                [$tap findITerm Y] connect $tap_net
+                $climber disconnect
+                $climber connect $tap_net
+                incr taps
+            }
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $net
+            foreach source [$net getITerms] {
+                if {[$source isOutputSignal]} {
+                    $tap setLocation {*}[[$source getInst] getLocation]
+                    $tap setPlacementStatus PLACED
+                }
+            }
+        }
+        estimate_parasitics -placement
     }
     lappend levels $level
 }
 puts "CLOCK TREE: [expr {[llength $climbers] / 2}] memory clock pins hung [lsort -integer -unique $levels] levels\
-    above the leaves, aiming at [format %.1f $target] ps at the fast corner"
+    above the leaves, $taps through clock buffers of their own, aiming at [format %.1f $target] ps at the fast corner"
 
 # SCAN ORDER ON THE TREE
 estimate_parasitics -placement
