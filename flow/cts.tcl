@@ -151,6 +151,14 @@ foreach {iterm climber} $climbers {
 puts "CLOCK TREE: [expr {[llength $climbers] / 2}] memory clock pins hung [lsort -integer -unique $levels] levels\
     above the leaves, $taps through clock buffers of their own, aiming at [format %.1f $target] ps at the fast corner"
 
+# The memory clock buffers slow the trunks they hang on, so the port budgets are taken again from the registers'
+# mean on the final tree.
+foreach mode $modes {
+    set_mode $mode
+    read_sdc [set sdc_$mode]
+}
+set_scene $report_scene
+
 # SCAN ORDER ON THE TREE
 estimate_parasitics -placement
 source flow/scan_reorder.tcl
