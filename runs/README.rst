@@ -278,3 +278,12 @@ with utilization of the core. Each run has its record beside this table.
      - 
      - 
      - 26,994.6 um2 die, 52.8% at synthesis; drop 0.58% (placed, estimate)
+   * - Hold cells at their cause
+     - c7188b5
+     - global route of cb193fd's flow with each change, whose gate read the first route's stale marker
+     - +36.7
+     - 0
+     - +10.4 (FF)
+     - 3
+     - 
+     - 64%; hold cells 5,323 (450.3 um2) against 10,727 (881.4 um2) at cb193fd
