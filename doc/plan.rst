@@ -272,7 +272,12 @@ utilization. The 2.0 derivation, and where 3.0 departs from it, stays in record 
   that cross its busiest vertical cut on the 2.0 layout: nets whose pin box crosses the cut and
   overlaps the rows, clocks and supply left out. The floorplan takes 2,760, and
   ``scripts/band_crossings.py`` gives 2,758 on the final DEF. M2, M4 and M6 give 64.24 horizontal
-  tracks per um, so at 65% use the band needs 66.10 um, and 2,760 nets take 64.1% of the band.
+  tracks per um, so at 65% use the band needs 66.10 um, and 2,760 nets take 64.1% of the band. That
+  rule counts every track. The M2 rails' doubles take one M2 track in seven and the M6 strap pairs
+  about 13 M6 tracks in 84, which leaves about 56 tracks per um (53 with the share of M2 held back). On
+  those the 2,760 nets take about 73% of the band, against about 66% at 2.0, whose band routed. The
+  outline therefore stands on the 3.0 routes themselves: global route without overflow and detailed
+  route without violations.
 - South strip: the two descriptor macros (8.93 x 42 um), pins to the west, with an 18 um tapped
   channel between them, and the sequencer, register port and reset registers near the south pins.
   The strip is 43 um high, as at 2.0.

@@ -67,7 +67,7 @@ Cuts every 1 um from x = 6 to 151 um, band 77.4 to 153.17 um. The floorplan chec
 2,643 to 2,793, and the band holds 2,798 at 65% (below).
 
 The 65% track-use rule stands. M2, M4 and M6 give 64.24 horizontal tracks per um, so 2,760 nets need
-66.10 um, and the band is 67.02 um (51.42 um under the two banks below the keep-out). The banks land on
+66.10 um, and the band is 67.02 um (51.42 um under bank 7, the one bank below the keep-out). The banks land on
 the placement grid 0.07 um and 0.05 um inward, so the band as placed is 66.90 um between the halos.
 
 .. list-table::
