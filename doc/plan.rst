@@ -203,7 +203,13 @@ covers these two stages and one cycle in which every unit is reset. The credit c
 register take the reset from the first stage, so that a credit in the first cycle after reset counts.
 
 Every flip-flop is a scan flip-flop, in 16 chains, swapped in after the floorplan and stitched by
-location after global placement. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
+location after global placement. Once the clock tree is built, each chain keeps its flops and ports
+and is walked again leaf by leaf, so that most scan hops join two flops of one clock leaf and need no
+hold buffer. The memories' clock pins are hung on the tree higher up than the registers, each level
+above the first through a clock buffer of its own, so that a memory sees the clock about 20 ps ahead
+of the registers' mean at FF and its 50 ps input hold takes few buffers. Hold is repaired to a 10 ps
+margin, the 6 ps that the block keeps at FF for integration plus the 2.6 ps lost at 2.0 from the last
+hold repair to sign-off, rounded up (record "Hold cells at their cause"). Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
 ``cse_clock_gate``, with their test enable on ``scan_en``. They gate every wide register group with a
 load enable and each staging macro's read and write clock. Mode ``func`` holds ``scan_en`` at 0. Mode
 ``shift`` runs ``core_clk`` at 100 MHz and leaves ``scan_en`` free, so the enable is timed against its
