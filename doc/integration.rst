@@ -5,35 +5,45 @@ These notes are for the shader-core owner who places one ``cse`` block beside ea
 file. The behaviour at the ports is in the Interface specification, and the floorplan in the
 Implementation plan.
 
-The block is delivered as release 2.1, the 2.0 layout with one change made in metal only: ``STATUS[5]``
-ERROR_PENDING (Interface specification, section Error pending), built from six of the 2.0 spare cells
-and wired on M1 to M4 (section Release 2.1 below). It is signed off with ``core_clk`` at 833 ps (the
-1.2 GHz grade) and at 943 ps (1.06 GHz). The function is that of 1.2 with the new bit, the read-only
-register ``ERROR_INFO`` at 0x018 included (Interface specification, sections Register port and First
-error), at the outline, pin order and pin positions of releases 1.1 to 2.0, so a core placed with their
-abstract takes it unchanged. ``ID`` reads the same on every release. The timing models and constraints
-of mode ``func`` are written at 833 ps, and every figure below is at that period unless it names the
-1.06 GHz grade.
+The block is delivered as release 3.0, a new layout of the release 2.1 function in the shader core's
+smaller slot. It is signed off with ``core_clk`` at 833 ps (the 1.2 GHz grade, configuration
+``cse_1200mhz``) and at 943 ps (1.06 GHz, configuration ``cse``), both on the one layout. ``ID`` reads
+the same on every release. The timing models and constraints of mode ``func`` are written at 833 ps,
+and every figure below is at that period unless it names the 1.06 GHz grade.
 
-Release 2.1
+Release 3.0
 -----------
 
-``STATUS[5]`` is 1 while any bit of ``ERROR`` is set. A read shows the flags raised up to and including
-the cycle in which its request is first presented, as bits 0 to 4 do. The change sits in the register
-port's read path and adds no flop, so no scan chain, clock sink or reset changes.
+The function is that of release 2.1. ``STATUS[5]`` ERROR_PENDING is 1 while any bit of ``ERROR`` is set
+(Interface specification, section Error pending), and the read-only register ``ERROR_INFO`` at 0x018
+holds the first error (Interface specification, sections Register port and First error). At 2.1 the
+status bit was a metal-only change to the 2.0 layout. In 3.0 it is part of the RTL, and the block was
+synthesized, placed and routed again from that RTL.
 
-Masks: the change keeps every cell, place, well, tap and fill cell of release 2.0, and every wire and via
-from V4 up. Only the wires and vias of 16 nets on M1 to M4 and V1 to V3 change (the six new nets, the
-old read-data net of ``csr_rdata[5]``, three tie nets of spare cluster c03, and branches added to the
-five ``ERROR`` outputs and the ``STATUS`` read decode). A core that has taped out the 2.0 base layers
-needs new masks for M1 to M4 and V1 to V3 only. The abstract is byte for byte that of 2.0.
+What changed for the core owner:
 
-The views and the figures below come from the ECO'd database, which the ECO stage reads back from its
-DEF. A DEF carries no technology values, so the stage sets the layers' resistance again as the flow
-does. Without that, our extraction guessed the vias' resistance from their size and put every register's
-clock about 5.5 ps later than on the 2.0 database (mean 236.3 ps against 230.8 ps at SS), which the
-tables of earlier commits of 2.1 show. With it, the mean clock arrival at SS is 230.8 ps on both
-layouts, and sign-off's own extraction gives the same clock latency on both (229.5 ps).
+- The die is 150.12 x 179.82 um (26,994.6 um2, 1.198:1), where releases 2.0 and 2.1 had 157.248 x
+  186.57 um. The core is 139.32 x 169.02 um inside a 5.4 um margin for the supply ring. The outline is
+  derived in record "Outline of release 3.0".
+- The abstract is new, since its size changed. A core that was placed with the 2.x abstract must take
+  the 3.0 one.
+- Every edge keeps the sequence of pin names and layers delivered at 2.0, but the pins are at new
+  positions. The pin order file, generated from the 3.0 floorplan, gives them.
+- The M9 straps keep their width, pitch and x positions from the die's west edge, but they are shorter.
+  They end at y = 179.22 um, and the two at 138.2 and 141.4 um end below the keep-out at 158.82 um. The
+  core's landing points for the block therefore change with the outline (section Supply connection).
+- After the clock tree is built, the flow walks the scan chains again along the tree's leaves. It also
+  hangs the memories' clock pins higher on the tree, each through a clock buffer of its own. Chain
+  lengths and order come from the layout as before, so the chains are those of the 3.0 netlist and not
+  those of 2.x (section Scan chains). The insertion delay and clock arrivals are those of the clock
+  table (section Clock).
+
+What did not change: the function and the register map, the 20 x 20 um keep-out at the northeast corner
+that only M7 crosses, the two grades and their periods, the hand-off constraints and func models at
+833 ps, and the 25 spare clusters, none of which 3.0 uses.
+
+The notes of release 2.1, on its metal-only change and the masks that it needed, stand in record
+"Release 2.1".
 
 Views
 -----
@@ -69,7 +79,8 @@ attribute says so.
 Abstract
 ~~~~~~~~
 
-The abstract's size is the die, 157.248 x 186.57 um. The keep-out is cut out of it twice:
+The abstract's size is the 3.0 die, 150.12 x 179.82 um, and it replaces the 2.x abstract. The
+keep-out is cut out of it twice, as before:
 
 - OVERLAP shapes give the outline, which is the die less the 20 x 20 um at the northeast corner.
 - Obstructions cover the same area on every layer but M7. On M7 they cover the whole die, since the
@@ -97,7 +108,7 @@ mode's constraints, the extracted parasitics and the propagated clock tree. The 
    * - ``cse_SS.lib``, ``cse_TT.lib``, ``cse_FF.lib``
      - ``func``
      - held low, no arc
-     - functional timing at 943 ps
+     - functional timing, written at 833 ps
    * - ``cse_shift_SS.lib``, ``cse_shift_FF.lib``
      - ``shift``
      - free, with setup and hold against ``core_clk``
@@ -134,9 +145,10 @@ func period:
      - 64 to 115
 
 The ranges span the models' tables, with slews up to 320 ps at both pins. They come from the run of
-``make views`` at commit 822c8b1 in ``/var/cache/tideway-cse/build-shiftviews/cse``. A change of
-``scan_en`` must therefore reach the pin more than one func cycle ahead of the clock edge that samples
-it. At the 10 ns shift period this leaves ample room.
+``make views`` at commit 822c8b1, before release 1.1, and were not run again for later releases. The
+shift models of the 3.0 views carry the current figures. A change of ``scan_en`` should therefore
+reach the pin more than one func cycle ahead of the clock edge that samples it. At the 10 ns shift
+period this leaves ample room.
 
 Placement at the core level
 ---------------------------
@@ -144,7 +156,8 @@ Placement at the core level
 - The register-file ports (``rr_``, ``wb_``) are on the west edge and the load-store ports (``sv_``,
   ``rs_``) on the east edge, on M4 and M6, ordered north to south with each lane's bits of both
   directions side by side. Command, register port, scan, clock and reset are on the south edge, on M5
-  and M7. The pin order is delivered as a file with the frozen outline.
+  and M7. The pin order, with each pin's position, is delivered as a file generated from the 3.0
+  floorplan.
 - The northeast corner holds a 20 x 20 um keep-out for the core's process monitor and thermal sensor.
   The block has no cell, macro, pin or wire there except on M7, which may cross it.
 - The block uses M1 to M7 for signals. M8 and M9 carry only its supply mesh, and the block is fed on
@@ -163,14 +176,16 @@ Clock, reset and test
   receiver and the restore-stream source must share it and follow the Interface specification,
   section Reset.
 - Scan: 16 chains from ``scan_in`` to ``scan_out``, shifted at up to 100 MHz with ``scan_en`` high.
-  Chains may invert. Their lengths and order come from the layout.
+  Chains may invert. Their lengths and order come from the layout (section Scan chains).
 
 Figures of the layout
 ---------------------
 
 ``make integration-figures`` computes the figures below from a build, its hand-off views and its
-sign-off run, and rewrites each table between its markers. ``build/cse/integration/integration.txt``
-holds the same figures with the full path of every source file.
+sign-off run, and rewrites each table between its markers. ``make final-integration-figures`` runs it
+on the release build. Each table names the build and the sign-off run that it was computed from, and
+``build/cse/integration/integration.txt`` holds the same figures with the full path of every source
+file.
 
 Port timing
 ~~~~~~~~~~~
@@ -260,13 +275,13 @@ Model: ``cse_SS.lib``. Mean clock arrival at SS: 230.8 ps.
 
 .. figures: ports end
 
-A flat timing session of the 2.0 layout at SS, with the sign-off run's extracted parasitics and the
-833 ps constraints, found the same worst input on each edge as its model: ``wb_ready`` +40.0 ps, ``rs_valid``
-+58.9 ps and ``cmd_warp[3]`` +43.6 ps (record "Input setup sign in the integration figures"). Those
-slacks are 18 to 20 ps below the headroom above, because the constraints count the budgets from the
-late clock arrival at their reference register (248.9 ps in that session) rather than from M. The
-west inputs' path from ``wb_ready`` is also the block's worst setup path at sign-off (+40.5 ps at 2.0,
-+41.0 ps at 2.1). The 2.1 table above names the same worst inputs as 2.0's.
+On the 2.0 layout, a flat timing session at SS with the sign-off run's extracted parasitics and the
+833 ps constraints found the same worst input on each edge as its model: ``wb_ready`` +40.0 ps,
+``rs_valid`` +58.9 ps and ``cmd_warp[3]`` +43.6 ps (record "Input setup sign in the integration
+figures"). Those slacks were 18 to 20 ps below the model's headroom, because the constraints count the
+budgets from the late clock arrival at their reference register (248.9 ps in that session) rather than
+from M. The path from ``wb_ready`` was also the block's worst setup path at the 2.0 sign-off
+(+40.5 ps). This flat session was not run on the 3.0 layout.
 
 Input headroom of earlier releases
 ++++++++++++++++++++++++++++++++++
@@ -504,13 +519,17 @@ The block is fed on its M9 straps, which run north to south. The core's M9 grid 
 straps at their positions and pitch. Positions are the strap's west edge from the die's west edge, as
 the abstract gives them.
 
+The straps keep the width, pitch and x positions of releases 1.0 to 2.1, measured from the die's west
+edge, but the 3.0 die is smaller and the straps are shorter (the y span in the first table below).
+The core's landing points for the block therefore change with the outline, and a core grid that was
+laid out against the 2.x abstract must land on the straps as the 3.0 abstract gives them.
+
 The static drop is the sign-off run's, with the supply held ideal at the M9 straps and the
 specification's macro power added to the power that the macros' Liberty gives. The specification's limit
 covers the drop of the core grid and the block's together, so the core owner shares it out between the
 two levels. Since release 1.1 the block holds its own drop to 1.0% per rail, half of the limit, as a goal
-of its sign-off run, so the core grid has at least the other half. The table gives what the block
-leaves. The M9 straps' positions, width and pitch are those of release 1.0, and only the grid below M9
-changed, so the core's landing points stand.
+of its sign-off run, so the core grid has at least the other half. The second table gives what the
+block leaves to the core grid.
 
 .. figures: supply begin
 
@@ -585,10 +604,10 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
 
 .. figures: supply end
 
-The tables above are the 1.2 GHz grade's (``cse_metal_1200mhz``, 833 ps, with the memories' power
-scaled to 2.27 and 1.36 mW). The 1.06 GHz grade's run (``cse_metal``, 943 ps, 2.0 and 1.2 mW)
-gives 88.7 mW and a static drop of 0.554% (3.88 mV) at its worst rail, within the block's goal of
-1.0%.
+The tables above are the 1.2 GHz grade's (``cse_1200mhz``, 833 ps, with the memories' power scaled to
+2.27 and 1.36 mW). The 1.06 GHz grade's sign-off run (``cse``, 943 ps, 2.0 and 1.2 mW) on the same
+layout reports its own power and static drop against the same goal of 1.0%, and its figures are not
+repeated here.
 
 Pins and keep-out
 ~~~~~~~~~~~~~~~~~
@@ -738,40 +757,16 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
 Spare cells
 ~~~~~~~~~~~
 
-The layout carries 25 clusters of combinational spare cells for metal-only fixes, 525 gates with 75
-tie cells, about 1% of the standard cells. Every unused spare input is tied low through its cluster's
-tie cells and every unused output is open, and all of them are fixed. A fix cuts a spare's inputs from
-its tie net and routes the new logic to it. Release 2.1 used six spares of cluster c03 for
-ERROR_PENDING, each input taken off its tie net and no input left tied:
+The layout carries 25 clusters of combinational spare cells for metal-only fixes, about 1% of the
+standard cells. Every spare input is tied low through its cluster's tie cells and every output is open,
+and all of them are fixed. A fix cuts a spare's inputs from its tie net and routes the new logic to it.
+Release 3.0 uses none of them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - master
-     - function in release 2.1
-   * - ``spare_c03_10``
-     - NAND2x1
-     - ``error[0] | error[1]``, from the flops' inverted outputs
-   * - ``spare_c03_09``
-     - NAND2x1
-     - ``error[2] | error[3]``
-   * - ``spare_c03_12``
-     - NOR2x1
-     - no flag among bits 0 to 3
-   * - ``spare_c03_14``
-     - AOI21x1
-     - a ``STATUS`` read with a flag set, inverted
-   * - ``spare_c03_11``
-     - NOR2x1
-     - the 2.0 read data of ``csr_rdata[5]`` or the new term, inverted
-   * - ``spare_c03_03``
-     - INVx1
-     - D of ``csr_rdata[5]``
-
-The table below, of what is free in each cluster, was generated by ``make metal.spare-table``
-(``scripts/spare_cells.py`` with the ECO's mapping) from the final DEF of the release build, and
-``make metal.spare-check`` holds that DEF to the placement's plan and the used spares to the mapping.
+``make spare-table`` (``scripts/spare_cells.py``) writes the table of clusters, with each cluster's
+place and contents and the counts of cells and tie cells in its title, from the final DEF of the
+release build. ``make spare-check`` holds that DEF to the placement's plan. The table below is still
+that of release 2.1, on the 2.x die and with the spares that its metal-only change used. It was not
+rerun for 3.0.
 
 .. list-table:: Spare cells: 25 clusters, 525 cells, 75 tie cells (positions in um, lower left of the die)
    :header-rows: 1
@@ -1006,9 +1001,10 @@ are the ones used here.
 
 The shift models were read back for their ports and arcs only. No timing session was run with them,
 at the core level or of the model alone, so the shift at 100 MHz was timed at the block level only. In
-the run of ``make views`` at commit 822c8b1, the read-back of the hand-off constraints gave a worst shift
-setup slack of 8066.5 ps at SS and a worst shift hold slack of 9.8 ps at FF. The two ignored address bits of the register port have no
-arc in any model.
+the run of ``make views`` at commit 822c8b1, before release 1.1, the read-back of the hand-off
+constraints gave a worst shift setup slack of 8066.5 ps at SS and a worst shift hold slack of 9.8 ps
+at FF. That read-back was not run again for later releases. The two ignored address bits of the
+register port have no arc in any model.
 
 The three SPEF files come from the platform's single extraction model, so no RC corner spread is in
 the views, and no coupling or noise figures are delivered. The static drop is taken with ideal supplies
