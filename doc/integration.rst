@@ -764,197 +764,169 @@ Release 3.0 uses none of them.
 
 ``make spare-table`` (``scripts/spare_cells.py``) writes the table of clusters, with each cluster's
 place and contents and the counts of cells and tie cells in its title, from the final DEF of the
-release build. ``make spare-check`` holds that DEF to the placement's plan. The table below is still
-that of release 2.1, on the 2.x die and with the spares that its metal-only change used. It was not
-rerun for 3.0.
+release build. ``make spare-check`` holds that DEF to the placement's plan. The table below comes from
+the final DEF of the 3.0 layout (flow of commit 3159266).
 
 .. list-table:: Spare cells: 25 clusters, 525 cells, 75 tie cells (positions in um, lower left of the die)
    :header-rows: 1
-   :widths: 8 14 20 6 6 26 20
+   :widths: 8 16 22 6 6 42
 
    * - Cluster
      - Centre x, y
      - Extent x, y
      - Cells
      - Ties
-     - Free
-     - Used by the ECO
+     - Contents
    * - c00
-     - 20.4, 23.2
-     - 18.5-22.0, 21.6-24.6
+     - 19.8, 21.7
+     - 18.1-21.4, 19.4-23.5
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c01
-     - 49.0, 22.7
-     - 47.2-50.6, 21.1-24.8
+     - 47.2, 22.5
+     - 45.6-48.4, 20.5-23.8
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c02
-     - 79.0, 23.7
-     - 77.3-80.6, 22.1-25.6
+     - 75.2, 22.0
+     - 73.5-76.5, 20.2-24.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c03
-     - 107.6, 22.6
-     - 106.2-108.9, 20.8-24.3
+     - 103.1, 21.9
+     - 100.9-104.8, 20.0-24.6
      - 21
      - 3
-     - INVx1 x3, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI21x1 x1, AOI22x1 x1, NAND2x1 x1, NOR2x1 x1, OAI22x1 x1
-     - spare_c03_03 (INVx1), spare_c03_09 (NAND2x1), spare_c03_10 (NAND2x1), spare_c03_11 (NOR2x1), spare_c03_12 (NOR2x1), spare_c03_14 (AOI21x1)
+     - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c04
-     - 137.1, 22.8
-     - 135.6-138.9, 21.3-24.6
+     - 130.9, 22.2
+     - 128.8-132.4, 20.8-23.8
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c05
-     - 20.6, 58.3
-     - 19.2-22.3, 56.7-59.9
+     - 20.8, 56.5
+     - 19.2-22.5, 54.5-58.6
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c06
-     - 53.0, 57.9
-     - 52.4-54.2, 56.4-59.7
+     - 52.0, 56.0
+     - 50.7-53.7, 54.5-57.8
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c07
-     - 89.6, 58.0
-     - 89.0-90.8, 55.6-60.2
+     - 74.9, 46.8
+     - 73.1-76.8, 45.6-47.2
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c08
-     - 103.8, 58.1
-     - 102.0-104.5, 55.4-61.0
+     - 98.4, 56.4
+     - 97.1-99.2, 54.3-58.9
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c09
-     - 136.8, 58.5
-     - 135.6-138.2, 57.0-59.7
+     - 131.0, 56.2
+     - 129.3-132.5, 54.8-58.3
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c10
-     - 20.2, 93.7
-     - 18.4-21.8, 92.6-95.3
+     - 19.2, 89.7
+     - 17.8-20.5, 88.3-91.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c11
-     - 49.6, 93.3
-     - 48.3-50.9, 92.1-94.5
+     - 47.1, 89.7
+     - 45.7-48.5, 88.6-90.7
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c12
-     - 79.2, 93.4
-     - 77.7-80.6, 92.1-95.0
+     - 75.4, 88.6
+     - 74.0-76.6, 87.2-89.9
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c13
-     - 107.9, 92.7
-     - 106.1-109.6, 91.0-94.5
+     - 103.0, 90.0
+     - 101.9-104.4, 88.6-91.3
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c14
-     - 137.2, 93.2
-     - 135.8-138.7, 92.1-94.5
+     - 130.8, 90.2
+     - 129.2-132.1, 88.8-91.5
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c15
-     - 19.9, 128.2
-     - 17.9-21.7, 127.2-129.3
+     - 18.8, 123.9
+     - 17.3-20.5, 121.8-125.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c16
-     - 49.3, 128.8
-     - 48.2-50.9, 127.7-130.1
+     - 46.9, 123.8
+     - 45.7-48.1, 122.3-124.7
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c17
-     - 78.4, 127.5
-     - 76.7-80.0, 125.5-129.3
+     - 75.3, 123.7
+     - 73.5-76.4, 122.8-125.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c18
-     - 108.3, 128.7
-     - 106.9-109.4, 127.4-130.1
+     - 103.0, 125.2
+     - 101.1-105.3, 123.7-127.2
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c19
-     - 137.3, 129.0
-     - 135.9-139.3, 127.4-130.1
+     - 132.1, 123.9
+     - 129.6-134.2, 122.0-126.1
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c20
-     - 20.2, 163.5
-     - 18.1-21.6, 162.0-165.2
+     - 19.3, 157.1
+     - 17.4-21.1, 155.2-159.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c21
-     - 53.3, 163.2
-     - 52.4-54.9, 160.9-165.0
+     - 51.3, 158.3
+     - 50.7-52.6, 155.5-160.7
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c22
-     - 67.4, 163.4
-     - 66.2-68.0, 161.5-165.0
+     - 63.3, 158.1
+     - 61.6-64.4, 156.3-160.1
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c23
-     - 104.0, 163.3
-     - 102.8-104.5, 161.7-165.2
+     - 98.4, 158.0
+     - 97.1-99.2, 155.8-159.6
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
    * - c24
-     - 137.5, 163.2
-     - 135.8-139.2, 161.5-165.2
+     - 129.9, 157.6
+     - 128.3-131.7, 156.1-159.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
-     - none
-
 
 Stated in the views
 ~~~~~~~~~~~~~~~~~~~
