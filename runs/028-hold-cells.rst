@@ -272,3 +272,12 @@ Detailed routing, the final stages and sign-off were not run, so the memory cloc
 register clock have not been seen by sign-off's extraction or its clocks check. Hold repair at global
 route moves a few hundred cells between classes from run to run, so differences of that size there are
 not read as effects.
+
+Later on main
+-------------
+
+The overflow gate of these runs read the first route's markers, which the report after the repairs
+still held; the flow now takes them off before the repairs (record "Release 3.0"). The settings also
+took the 3.0 outline's targets (52.8%, 1.213:1), so the placement check passes. With both, the same
+flow (commit 3159266) routed with no overflow after the repairs and no router violation, its final
+stage kept the 5,323 hold cells of global route, and its layout went to sign-off in the release run.
