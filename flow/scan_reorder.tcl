@@ -49,23 +49,20 @@ proc scan_loads {net} {
     return $found
 }
 
-# The pin on a net that leads to the scan output port
-proc scan_head {net port} {
-    foreach bterm [$net getBTerms] {
-        if {$bterm eq $port} {
-            return $bterm
-        }
+# The pin that takes the chain's end to its scan output: the input of the highest buffer that serves the
+# port alone. A buffer above it also drives functional loads and must stay on its flop.
+proc scan_head {port} {
+    set head $port
+    set net [$port getNet]
+    while 1 {
+        set driver [driver_of $net]
+        if {![string match "*dbITerm*" $driver] || ![scan_buffer [$driver getInst]]} break
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} break
+        set input [lindex [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set head $input
+        set net [$input getNet]
     }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![scan_buffer $inst]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && $port in [scan_loads [$output getNet]]} {
-                return $iterm
-            }
-        }
-    }
-    error "[$port getName] is not reached from [$net getName]"
+    return $head
 }
 
 proc scan_point {object} {
@@ -131,7 +128,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend flops $inst
         set net [[$inst findITerm QN] getNet]
     }
-    dict set chains $chain [list $flops $first_net [scan_head $net $port_out]]
+    dict set chains $chain [list $flops $first_net [scan_head $port_out]]
 }
 
 # LEAF ARRIVALS
