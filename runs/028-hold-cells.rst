@@ -280,4 +280,13 @@ The overflow gate of these runs read the first route's markers, which the report
 still held; the flow now takes them off before the repairs (record "Release 3.0"). The settings also
 took the 3.0 outline's targets (52.8%, 1.213:1), so the placement check passes. With both, the same
 flow (commit 3159266) routed with no overflow after the repairs and no router violation, its final
-stage kept the 5,323 hold cells of global route, and its layout went to sign-off in the release run.
+stage kept the 5,323 hold cells of global route, and its layout went to sign-off.
+
+That sign-off run failed ``equiv``: 15 registers' next states differed from the synthesized netlist
+(``u_intake.low_data[440]`` and ``high_data[440]`` with their lane tests, ``u_formatter.header_mismatch``,
+``restore_drop`` and ``u_sequencer.restore_count[0]``). The reorder took each chain's end from the first
+buffer that reached the scan output. On chains 2 and 5 that buffer (``load_slew58418`` after
+``u_intake.head_data[440]``, and ``rebuffer63155`` after ``u_sequencer.restore_count[0]``) also drove
+functional loads, which moved with it to the new last flop. The chain's end is now the input of the
+highest buffer that serves the port alone (efba4a9), and the release layout was built again from the
+clock tree stage.
