@@ -611,3 +611,146 @@ Findings of the reading of release 2.0 that joined this release's work:
      - A third attempt: the invariants that the argument rests on, asserted and proved with the
        property by induction.
      - See G6: proved by 2-induction (``make flags-proof``).
+
+Review of the smaller outline (release 3.0)
+-------------------------------------------
+
+Release 3.0 implements the 2.1 function again in the shader core's smaller slot. Its plan (a die of at
+most 27,000 um2, a hold-buffer plan, the pins in the delivered sequence and a power limit) was read once
+before the work began, independently of it, with the requirements, the plan, the interface
+specification, the integration notes and the 2.0 closure record. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - A1
+     - By the 2.0 rules (channels at the tap rule's 18 um, the band at 65% track use for 2,930
+       crossing nets) the die is 149.76 x 183.06 um, 27,415 um2. A first target of 26,400 um2 left a
+       63.2 um band at 72% track use, with the band's cells at about 70% of its free area.
+     - serious
+     - The slot is 27,000 um2 and the plan names the rule that gives way: the 2,930 crossing nets,
+       recounted on the 2.0 layout (2,643 to 2,793 by five counts, 2,760 taken).
+     - Global route of the chosen outline, in the flow of 70f28bd and of 3159266: the first route left
+       one and three gcell edges a track over at the channels' mouths, the routes after the repairs
+       none (total 0 by the router and by our congestion map), and detailed routing ended with no
+       violation (record "Release 3.0").
+   * - A2
+     - The requirements set the 1.0 outline from a starting utilization of 48%; the 3.0 outline starts
+       near 53%, and a miss of a locked area can't be met by "the best outline that signs off".
+     - serious
+     - 3.0 is a derivative whose outline comes from the 2.0 layout's figures; the plan, the limits'
+       comment and the README say so. A miss would stay in ``signoff/pending`` with its figure.
+     - Sign-off ``goals`` in the release run: ``die_area_um2`` 26,994.6 and ``die_aspect_ratio`` 1.198
+       passed for ``cse_1200mhz`` and ``cse``; ``signoff/pending`` holds no row.
+   * - A3
+     - A hold margin cut to the floor plus the flow's correlation with sign-off (0.3 ps) would land
+       sign-off near 3.7 ps, under the 6 ps floor, because the margin must cover the loss from the last
+       hold repair to sign-off (2.6 ps at 2.0).
+     - serious
+     - The margin is the floor plus the measured loss, rounded up: 10 ps, measured again on the first
+       3.0 route.
+     - On the first 3.0 route (flow of 70f28bd) FF hold read +10.4 ps at global route, +8.9 ps after
+       detailed routing and +8.3 ps at sign-off, a loss of 2.1 ps; the release layout: +11.5 ps at global route, +9.3 ps after the route and +8.9 ps at sign-off at FF in the release run (record "Release 3.0").
+   * - A4
+     - Below a core width of about 145.3 um the rule that put each chain's scan pins below its share of
+       the core moves ``scan_in[4]``, ``scan_out[4]``, ``scan_in[11]`` and ``scan_out[11]`` past
+       register port pins and onto the other layer, and a check against a file regenerated from the
+       same floorplan can't see it.
+     - serious
+     - The south pins are placed in the delivered sequence (``south_scan_after``), and the check
+       compares edge, sequence, name and layer with the 2.0 order (``doc/pin_sequence.csv``).
+     - ``make pin-order-check`` passes on the 3.0 floorplan, ``make test-pin-order`` rejects the
+       swapped ``rr_data[0]`` and ``rr_data[1]`` (both in CI), and ``make final-pin-order`` compares the
+       final DEF the same way.
+   * - A5
+     - A power limit at 2.1's figures left 0.004 mW, where two implementations of one RTL have differed
+       by 0.5 mW.
+     - minor
+     - The limit allows 0.5 mW above 2.1 (100.75 and 89.24 mW), and the plan gives the expected power
+       by class.
+     - Sign-off ``goals`` in the release run: 99.73 mW at 833 ps and 88.28 mW at 943 ps; the plan
+       record expected about 99.6 mW.
+
+The plan record's own figures were then read by a further reader with no part in them, given the
+requirements, the plan and the record, who worked the band, the pins, the farthest bank, the drop, the
+spare grid, the hold margin and the area through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - B1
+     - The band's 64.24 horizontal tracks per um count every M2 track and every M6 track. The M2 rail
+       doubles take one M2 track in seven, and the M6 strap pairs about 13 tracks in 84, so the band
+       has 56.3 tracks per um (52.9 with the 15% held back on M2). On those, 2,760 nets take 73.3% of
+       the band as placed, where the 2.0 band, which routed, took 66.5%, and the 65% rule would need a
+       75.5 um band and a die over the slot.
+     - serious
+     - The plan states the band's use in the tracks that the grid leaves, and that 3.0 runs about 7
+       points above 2.0. The outline stands only if the global route ends without overflow and the
+       detailed route without violations.
+     - The global and detailed routes of A1: no overflow after the repairs, no router violation, and
+       sign-off ``routing`` and ``drc`` passed on both 3.0 layouts.
+   * - B2
+     - The plan gave the one-cycle path about 90 um of wire. The lane registers sit towards the west
+       edge, so the path from bank 7 under the keep-out is about 220 um (Manhattan) at 3.0.
+     - minor
+     - The plan gives the farthest bank's distance from the outline record.
+     - The plan's text; the slack of the one-cycle paths from ``gen_bank[7]`` is in the figures of the
+       release build (``make final-figures``: the worst one-cycle path over every bank keeps +54.9 ps at SS, from ``gen_bank[14]``).
+   * - B3
+     - The record's count of hold buffers assumes chains reordered along the clock tree's leaves, which
+       the plan did not describe, and the plan did not state the 10 ps hold margin.
+     - minor
+     - The plan's clocking section describes the chains walked again on the built tree, the memory
+       clocks hung higher through buffers of their own, and the 10 ps margin with its reason.
+     - ``make hold-buffers`` on each stage (record "Hold cells at their cause"): 5,323 hold cells (450.3
+       um2) on the release layout against 10,727 (881.4 um2) on the first 3.0 layout and 12,059
+       (980.9 um2) on 2.0; the scan shift run through all 16 chains of the final netlist.
+   * - B4
+     - The record put two banks under the keep-out; by the floorplan's arithmetic bank 6 ends at
+       118.09 um, short of the 129.12 um that moves a bank, so only bank 7 does.
+     - minor
+     - Corrected in the record.
+     - The floorplan picture of the release and ``make final-check-placement``.
+
+Findings of the reading of release 2.1 that joined this release's work:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The record of the ECO'd database's layer resistance quoted the extraction's own message code
+       twice.
+     - minor
+     - The lines are in the tools notes, and the record says in words what the extraction reported.
+     - The record "Layer resistance of the ECO'd database" and ``tools/README.rst``.
+   * - S2
+     - The README had grown to 233 lines, with every closed item of 2.1 in its status.
+     - minor
+     - The README is short again, and the release narratives are in the release records.
+     - The README.
+   * - S3
+     - ``flow/settings.tcl`` gave the hold margin the reason that the flow's extraction reads FF hold
+       about 7 ps better than sign-off's, which was measured on 1.0's first layout.
+     - minor
+     - The comment gives the reason that holds now: the floor plus the loss from the last hold repair
+       to sign-off.
+     - ``flow/settings.tcl``; the loss measured on the 3.0 route is in A3's run.

@@ -209,7 +209,7 @@ edge is the one with the largest S.
 
 .. figures: ports begin
 
-Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -224,54 +224,54 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
      - headroom (ps)
    * - west
      - input
-     - ``wb_ready``
-     - 139.8
+     - ``rr_valid``
+     - 96.4
      - 375.0
      - 833 - 28 - 375 = 430.0
-     - 370.5
-     - 59.5
+     - 341.4
+     - 88.6
    * - west
      - output
-     - ``wb_index[0]``
-     - 483.8
+     - ``wb_index[1]``
+     - 495.5
      - 375.0
      - 833 - 28 - 375 = 430.0
-     - 253.0
-     - 177.0
+     - 250.5
+     - 179.5
    * - east
      - input
-     - ``rs_valid``
-     - 27.2
+     - ``rs_data[422]``
+     - 29.7
      - 470.0
      - 833 - 28 - 470 = 335.0
-     - 257.9
-     - 77.1
+     - 274.7
+     - 60.3
    * - east
      - output
-     - ``sv_data[219]``
-     - 472.3
+     - ``sv_data[128]``
+     - 493.2
      - 470.0
      - 833 - 28 - 470 = 335.0
-     - 241.5
-     - 93.5
+     - 248.3
+     - 86.7
    * - south
      - input
-     - ``cmd_warp[3]``
-     - 2.0
+     - ``csr_wdata[2]``
+     - 11.8
      - 510.0
      - 833 - 28 - 510 = 295.0
-     - 232.8
-     - 62.2
+     - 256.8
+     - 38.2
    * - south
      - output
-     - ``cmd_ready``
-     - 428.4
+     - ``scan_out[8]``
+     - 461.0
      - 510.0
      - 833 - 28 - 510 = 295.0
-     - 197.6
-     - 97.4
+     - 216.0
+     - 79.0
 
-Model: ``cse_SS.lib``. Mean clock arrival at SS: 230.8 ps.
+Model: ``cse_SS.lib``. Mean clock arrival at SS: 245.0 ps.
 
 .. figures: ports end
 
@@ -361,7 +361,7 @@ least the hold uncertainty less the external minimum delay.
 
 .. figures: hold begin
 
-Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -376,54 +376,54 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
      - headroom (ps)
    * - west
      - input
-     - ``rr_index[5]``
-     - 105.6
+     - ``rr_data[165]``
+     - 112.4
      - 0.0
      - at most 0 - 8 = -8.0
-     - -36.3
-     - 28.3
+     - -35.7
+     - 27.7
    * - west
      - output
-     - ``wb_data[315]``
-     - 197.5
+     - ``wb_data[286]``
+     - 205.5
      - 0.0
      - at least 8 - 0 = 8.0
-     - 55.6
-     - 47.6
+     - 57.5
+     - 49.5
    * - east
      - input
-     - ``rs_data[216]``
-     - 100.4
+     - ``sv_credit``
+     - 98.7
      - 0.0
      - at most 0 - 8 = -8.0
-     - -41.5
-     - 33.5
+     - -49.3
+     - 41.3
    * - east
      - output
-     - ``sv_addr[5]``
-     - 204.7
+     - ``sv_valid``
+     - 205.7
      - 0.0
      - at least 8 - 0 = 8.0
-     - 62.8
-     - 54.8
+     - 57.6
+     - 49.6
    * - south
      - input
-     - ``csr_wdata[13]``
-     - 104.7
+     - ``csr_addr[6]``
+     - 110.5
      - 0.0
      - at most 0 - 8 = -8.0
-     - -37.2
-     - 29.2
+     - -37.5
+     - 29.5
    * - south
      - output
-     - ``scan_out[7]``
-     - 197.0
+     - ``cmd_done``
+     - 202.9
      - 0.0
      - at least 8 - 0 = 8.0
-     - 55.1
-     - 47.1
+     - 54.9
+     - 46.9
 
-Model: ``cse_FF.lib``. Mean clock arrival at FF: 141.9 ps.
+Model: ``cse_FF.lib``. Mean clock arrival at FF: 148.1 ps.
 
 .. figures: hold end
 
@@ -442,7 +442,7 @@ the latest less the earliest arrival, each taken midway between its early and la
 
 .. figures: clock begin
 
-Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -458,35 +458,35 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
      - spread (ps)
      - model min period (ps)
    * - SS
-     - 205.5
-     - 287.5
-     - 230.7
-     - 230.8
-     - 2765
-     - 218.3
-     - 248.5
-     - 30.2
-     - 792.8
+     - 147.7
+     - 262.9
+     - 245.0
+     - 245.0
+     - 2776
+     - 237.4
+     - 260.3
+     - 22.9
+     - 799.0
    * - TT
-     - 155.1
-     - 214.7
-     - 173.4
-     - 173.4
-     - 2765
-     - 164.2
-     - 184.5
-     - 20.3
-     - 574.3
+     - 108.0
+     - 198.1
+     - 182.6
+     - 182.6
+     - 2776
+     - 176.9
+     - 194.4
+     - 17.5
+     - 572.0
    * - FF
-     - 127.1
-     - 175.5
-     - 141.9
-     - 141.9
-     - 2765
-     - 135.1
-     - 149.8
-     - 14.7
-     - 458.2
+     - 86.2
+     - 162.7
+     - 148.1
+     - 148.1
+     - 2776
+     - 143.0
+     - 159.3
+     - 16.3
+     - 452.7
 
 By edge, earliest to latest arrival at the port registers (count):
 
@@ -498,17 +498,17 @@ By edge, earliest to latest arrival at the port registers (count):
      - east
      - south
    * - SS
-     - 221.4 to 243.8 (1052)
-     - 218.3 to 248.5 (1583)
-     - 220.9 to 243.6 (130)
+     - 238.2 to 260.3 (1055)
+     - 237.4 to 251.4 (1583)
+     - 240.0 to 257.3 (138)
    * - TT
-     - 166.7 to 182.4 (1052)
-     - 164.2 to 184.5 (1583)
-     - 166.2 to 182.5 (130)
+     - 176.9 to 194.4 (1055)
+     - 177.1 to 187.8 (1583)
+     - 179.3 to 194.0 (138)
    * - FF
-     - 136.6 to 149.6 (1052)
-     - 135.1 to 149.4 (1583)
-     - 135.5 to 149.8 (130)
+     - 143.0 to 157.8 (1055)
+     - 143.3 to 154.2 (1583)
+     - 144.9 to 159.3 (138)
 
 .. figures: clock end
 
@@ -533,7 +533,7 @@ block leaves to the core grid.
 
 .. figures: supply begin
 
-Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -551,28 +551,28 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
      - 11.8, 33.4, 55, 76.6, 98.2, 119.8, 141.4
      - 1.6
      - 21.6
-     - 0.6 to 165.57, 0.6 to 185.97
+     - 0.6 to 158.82, 0.6 to 179.22
    * - VDD
      - ring
      - 2
-     - 0.6, 155.048
+     - 0.6, 147.92
      - 1.6
      - 
-     - 0.6 to 185.97, 0.6 to 165.57
+     - 0.6 to 179.22, 0.6 to 158.82
    * - VSS
      - mesh
      - 7
      - 8.6, 30.2, 51.8, 73.4, 95, 116.6, 138.2
      - 1.6
      - 21.6
-     - 0.6 to 165.57, 0.6 to 185.97
+     - 0.6 to 158.82, 0.6 to 179.22
    * - VSS
      - ring
      - 2
-     - 3.2, 152.448
+     - 3.2, 145.32
      - 1.6
      - 
-     - 3.2 to 183.37, 3.2 to 165.57
+     - 3.2 to 176.62, 3.2 to 158.82
 
 .. list-table::
    :header-rows: 1
@@ -586,21 +586,21 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
      - power (mW)
      - worst at
    * - VDD
-     - 3.81
-     - 0.54
+     - 5.24
+     - 0.75
      - 2 %
-     - 1.46
+     - 1.25
      - 0.7
-     - 100.0
-     - gen_bank[5].u_bank.u_sram.u_macro (110.884, 167.04)
+     - 99.7
+     - memory_clock_tap_1 (55.971, 82.89)
    * - VSS
-     - 4.38
-     - 0.63
+     - 4.94
+     - 0.71
      - 2 %
-     - 1.37
+     - 1.29
      - 0
-     - 100.0
-     - gen_bank[2].u_bank.u_sram.u_macro (46.128, 167.04)
+     - 99.7
+     - memory_clock_tap_0 (55.917, 82.62)
 
 .. figures: supply end
 
@@ -617,7 +617,7 @@ abstract:
 
 .. figures: pins begin
 
-Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 .. list-table::
    :header-rows: 1
@@ -635,50 +635,50 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
      - 0.024
      - 0.192
      - 0.168
-     - 6.576 to 152.04
+     - 6.528 to 145.32
    * - west
      - M6
      - 522
      - 0.032
      - 0.192
      - 0.160
-     - 6.464 to 151.968
+     - 6.464 to 145.184
    * - east
      - M4
      - 535
      - 0.024
      - 0.144
      - 0.120
-     - 6.528 to 136.392
+     - 6.528 to 129.672
    * - east
      - M6
      - 535
      - 0.032
      - 0.128
      - 0.096
-     - 6.4 to 136.288
+     - 6.4 to 129.568
    * - south
      - M5
      - 67
      - 0.024
-     - 2.160
-     - 2.136
-     - 6.912 to 150.312
+     - 2.064
+     - 2.040
+     - 6.912 to 143.208
    * - south
      - M7
      - 66
      - 0.032
-     - 2.112
-     - 2.080
-     - 8 to 149.216
+     - 2.048
+     - 2.016
+     - 7.936 to 142.176
 
 .. figures: pins end
 
 .. figures: keepout begin
 
-Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
-- Die 157.248 x 186.57 um; OVERLAP outline (0 0 157.248 166.57), (0 166.57 137.248 186.57).
+- Die 150.12 x 179.82 um; OVERLAP outline (0 0 150.12 159.82), (0 159.82 130.12 179.82).
 - Keep-out 20 x 20 um at the northeast corner.
 - Obstructions cut like the outline on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M8 M9.
 - Obstructions over the whole die on M7.
@@ -693,7 +693,7 @@ chain with an odd count of inversions delivers its pattern inverted.
 
 .. figures: scan begin
 
-Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 16 chains hold 13292 flops, 830 to 831 a chain. The parity of the inversions along each chain:
 
@@ -936,7 +936,7 @@ carry them:
 
 .. figures: views begin
 
-Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/signoff`` (verdict PASS).
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
 
 - cse_SS.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_SS.lib note: Early times stand in the groups with an sdf_cond.
@@ -944,8 +944,8 @@ Computed from ``build/cse_metal`` and the sign-off run in ``build/cse_metal/sign
 - cse_TT.lib note: Early times stand in the groups with an sdf_cond.
 - cse_FF.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_FF.lib note: Early times stand in the groups with an sdf_cond.
-- README.txt: mean clock arrival of func SS 230.8 ps (reference -0.0 ps), TT 173.4 ps (reference +2.0 ps), FF 141.9 ps (reference +3.4 ps)
-- reference pin of the budgets: ``u_expand_xbar.gen_skid[2].data[57]$_DFF_P_/CLK``
+- README.txt: mean clock arrival of func SS 245.0 ps (reference -0.0 ps), TT 182.6 ps (reference +0.1 ps), FF 148.1 ps (reference +0.3 ps)
+- reference pin of the budgets: ``gen_bank[1].u_bank.read_data[9]$_DFF_P_/CLK``
 - case analysis: ``scan_en`` = 0
 
 .. figures: views end

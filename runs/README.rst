@@ -287,3 +287,33 @@ with utilization of the core. Each run has its record beside this table.
      - 3
      - 
      - 64%; hold cells 5,323 (450.3 um2) against 10,727 (881.4 um2) at cb193fd
+   * - Release 3.0
+     - 70f28bd
+     - first 3.0 layout: global route (one edge over at the first route, 0 after the repairs), detailed
+       route, full sign-off of cse_1200mhz with --record, SIGNOFF PASS (28 passed)
+     - +25.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 15,529 um2, 66%; die 26,994.6 um2; 99.99 mW, drop 0.58%; hold cells 10,727
+   * - Release 3.0
+     - 3159266
+     - the hold change's layout: sign-off of cse_1200mhz failed equiv (15 registers moved by the scan
+       reorder), run stopped
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - Release 3.0
+     - 48e812f
+     - make signoff RECORD=1 in a clean clone: flow to GDS, views, SIGNOFF PASS of cse_1200mhz and cse
+       (28 passed each), own checks, 14 of 14 steps in 98 minutes
+     - +19.8 (833 ps), +129.8 (943 ps)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 15,074 um2, 64%; 99.73 and 88.28 mW; drop 0.75% and 0.66%; hold cells 5,381

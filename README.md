@@ -16,15 +16,73 @@ layers delivered at 2.0, at new positions; the abstract and the M9 landing point
 
 ![layout](doc/layout_small.png)
 
-@STATUS@
+Release 3.0 is signed off at both grades. `make signoff RECORD=1` from a clean clone of commit
+48e812f, with an empty HOME and only the installed tools, built the layout, wrote and read back the
+views and ended in **SIGNOFF PASS** for `cse_1200mhz` and `cse` (28 passed each; frozen, antenna,
+rebuilt, levels and faults not applicable, and record not applicable because that run wrote
+`runs/signoff.csv`), with every own step on the final layout passed (record "Release 3.0"). Its final
+DEF is byte-equal to that of our build of the same flow. Commits after 48e812f change documents and
+records only; the README, the records and the integration tables were written from that run.
 
 ## Targets and results
 
-@TARGETS@
+Each figure names its run. "Release run" is the clean-clone `make signoff RECORD=1` of 48e812f, whose
+figures are in `runs/signoff.csv`. Figures that rest on the SRAM macros' typical-only views are
+estimates.
+
+| target (specification, limits) | measured | run |
+|---|---|---|
+| die at most 27,000 um2, aspect 1.0 to 1.3 | 150.12 x 179.82 um, 26,994.6 um2, 1.198; core 139.32 x 169.02 um, 64.0% of it used by cells and macros | release run, goals and placement |
+| `core_clk` `func`: 833 ps (`cse_1200mhz`), 943 ps (`cse`); setup at SS with 5% OCV and 28 ps uncertainty | +19.8 ps at SS, +112.7 ps at TT, +152.5 ps at FF at 833 ps; +129.8 ps at SS, +222.7 ps at TT, +262.5 ps at FF at 943 ps | release run, slack |
+| hold at SS and FF with 8 ps uncertainty, and the block's 6 ps floor at FF | +21.6 ps at SS, +17.3 ps at TT, +8.9 ps at FF (833 ps); the same (943 ps) | release run, slack |
+| `shift` at 100 MHz, full scan | setup +7.22 ns at SS, hold +8.9 ps at FF; 16 chains flush on the final netlist | release run; `make final-scan-sim` in it |
+| power at most 100.75 mW (833 ps) and 89.24 mW (943 ps) on the locked workload | 99.73 mW and 88.28 mW (2.1: 100.25 and 88.74) | release run, power and goals |
+| static drop at most 2% per rail, the block's goal 1.0% | 0.749% (VDD, 5.24 mV) at 833 ps, 0.661% (4.63 mV) at 943 ps (estimates) | release run, ir and goals |
+| port budgets west 375, east 470, south 510 ps | met at every corner; headroom per edge in the integration notes | release run, sdc and slack; `make final-integration-figures` |
+| clock tree, port registers within the clocks check's window | latency 244.5 ps, skew 22.6 ps, port registers within 14.2 ps of the mean (window 41.7 ps) at SS | release run, clocks |
+| throughput one register every 2 cycles, save latency at most 7, restore at most 6 | 2.0 and 2.0 cycles a register; latencies 6 and 3 | release run, bench |
+| about 50,000 cells and 18 SRAM macros | 50,764 cells synthesized, 67,361 placed with 525 spare cells and their ties | release run, size |
+| SLVT at most 25% of cells | 4.4% | `make final-vt-share` in the release run |
+| keep-out 20 x 20 um at the northeast corner, only M7 crosses it; M1 to M7 for signals | no cell, macro or pin in it; routing blocked on every other layer; no net above M7 | `make final-check-placement` and routing in the release run |
+| DRC and LVS, router violations | DRC 0 on the deck's windows (73,529 markers of rules that stock blocks break too are not judged); LVS passed; router 0 | release run, drc, lvs, routing |
+| equivalence | final netlist equal to the synthesized one; RTL equal to the final netlist, 119 of 13,453 register next states by random cycles | release run, equiv and rtl |
+| coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20 | release run |
+| global route without overflow | 0 at the first route and after the repairs (the hold change's first build had 3 edges a track over at the first route, cleared by the repairs) | flow of 48e812f in the release run, global route stage |
+| hold and repair cells | hold 5,381 (467.0 um2), repair 7,928 (673.9 um2); 2.0 had 12,059 (980.9) and 6,485 (801.4) | `make hold-buffers`, `scripts/buffer_counts.py` on the release layout (record "Hold cells at their cause") |
+| pin order | the 2.0 sequence of names and layers on every edge at new positions; swapped pins rejected | `make final-pin-order`, `make test-final-pin-order` |
+| CI near 20 minutes | `make ci` 16 of 16 in 12 min 56 s from a clean clone of 2504822, beside a sign-off run | commit 2504822 |
 
 ## Status
 
-@CLOSED_OPEN@
+Closed in release 3.0:
+
+- The 2.1 function as RTL, with the locked 2.1 bench and model; the metal-only ECO and its
+  configurations left main.
+- The outline of 26,994.6 um2 (record "Outline of release 3.0"): the rule that gives way is the count of
+  nets across the band, recounted on the 2.0 layout; the band takes about 73% of the tracks that the
+  rails and straps leave, where 2.0 took 66%, and routed without overflow or violation.
+- Pins in the delivered sequence at new positions, checked against the 2.0 sequence (review A4).
+- Hold cells cut at their cause (record "Hold cells at their cause"): chains walked along the clock
+  tree's leaves, memory clocks hung higher through buffers of their own, the margin at 10 ps (A3, S3).
+- The global route's gate reads the final routes, not the first route's stale markers.
+- Review findings A1 to A5, B1 to B4 and S1 to S3 with their runs (`doc/design_review.rst`).
+- Views, integration notes, spare table and pictures from the 3.0 layout.
+
+Open:
+
+- The plan record and the independent reading of it were written after the first 3.0 layout had been
+  routed, not before any layout as planned; the reading's fixes are in the plan and the record.
+- The static drop rose from 0.58% on the first 3.0 layout to 0.75%: the worst points are the memory
+  clock buffers, several of which stand at one trunk buffer near (56, 83) um. It is within the 1.0%
+  goal and was not spread out.
+- Setup at SS is +19.8 ps at 833 ps, against +40.5 ps at 2.0, and the layout lost 11.5 ps of setup from
+  global to detailed route; repair cells rose in count from 6,485 to 7,928 while their area fell, and
+  neither was traced.
+- The `scan_en` setup and hold figures of the integration notes are from 822c8b1 and were not rerun.
+- Carried from 2.1: no sign-off mutant has been drawn on the `STATUS` read line of ERROR_PENDING;
+  mutant survivors on unchanged lines without a bench case (record "Survivors of the mutant draws on
+  the 2.1 bench"); the hold floor not measured at the core level; tie cells holding up to 16 spare
+  inputs; static, typical-only drop and SRAM views; the bench and view limits listed at 1.2.
 
 ## Releases
 
@@ -35,7 +93,7 @@ layers delivered at 2.0, at new positions; the abstract and the M9 landing point
 | 1.2 | e0ab08a | `ERROR_INFO` at 0x018 as a functional ECO on the routed 1.1 layout, with its own sign-off configuration `cse_eco`; outline, pins and LEF as at 1.1 |
 | 2.0 | 57d8c28 | one layout signed off at 1.2 GHz (833 ps) and at 1.06 GHz (943 ps): a new implementation of the 1.2 RTL, spare cells, the flow's closure settings; outline, pins and LEF as at 1.2 |
 | 2.1 | 8814656 | `STATUS[5]` ERROR_PENDING as a metal-only ECO on the routed 2.0 layout, signed off as `cse_metal_1200mhz` and `cse_metal` |
-| 3.0 | @COMMIT@ | the 2.1 function as RTL, implemented again in a die of 26,994.6 um2 (8% below 2.0's 29,338 um2): new outline, floorplan, pin positions, abstract and supply grid extents, scan chains walked along the clock tree's leaves, memory clocks hung higher on the tree; signed off as `cse_1200mhz` and `cse` |
+| 3.0 | 48e812f | the 2.1 function as RTL, implemented again in a die of 26,994.6 um2 (8% below 2.0's 29,338 um2): new outline, floorplan, pin positions, abstract and supply grid extents, scan chains walked along the clock tree's leaves, memory clocks hung higher on the tree; signed off as `cse_1200mhz` and `cse` |
 
 Each release rebuilds from a clean clone of its commit with `make signoff`. At 8814656, `make signoff`
 rebuilds 2.1 (the 2.0 flow and the metal-only ECO) and `make signoff-base` the 2.0 layout alone; the
