@@ -78,6 +78,10 @@ Open:
 - Setup at SS is +19.8 ps at 833 ps, against +40.5 ps at 2.0, and the layout lost 11.5 ps of setup from
   global to detailed route; repair cells rose in count from 6,485 to 7,928 while their area fell, and
   neither was traced.
+- The README of 48e812f itself still held place-holders for these figures; the later commits fill them
+  from the release run.
+- `make signoff` was not run as a whole at the commits after 48e812f, whose changes are documents,
+  records and `runs/signoff.csv`, so its record comparison has not been seen against that file.
 - The `scan_en` setup and hold figures of the integration notes are from 822c8b1 and were not rerun.
 - Carried from 2.1: no sign-off mutant has been drawn on the `STATUS` read line of ERROR_PENDING;
   mutant survivors on unchanged lines without a bench case (record "Survivors of the mutant draws on
