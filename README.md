@@ -50,7 +50,7 @@ estimates.
 | global route without overflow | 0 at the first route and after the repairs (the hold change's first build had 3 edges a track over at the first route, cleared by the repairs) | flow of 48e812f in the release run, global route stage |
 | hold and repair cells | hold 5,381 (467.0 um2), repair 7,928 (673.9 um2); 2.0 had 12,059 (980.9) and 6,485 (801.4) | `make hold-buffers`, `scripts/buffer_counts.py` on the release layout (record "Hold cells at their cause") |
 | pin order | the 2.0 sequence of names and layers on every edge at new positions; swapped pins rejected | `make final-pin-order`, `make test-final-pin-order` |
-| CI near 20 minutes | `make ci` 16 of 16 in 12 min 56 s from a clean clone of 2504822, beside a sign-off run | commit 2504822 |
+| CI near 20 minutes | `make ci` 16 of 16 in 15 min 6 s from a clean clone of a616831 with an empty HOME, beside a `make signoff` run (12 min 56 s at 2504822) | commits a616831, 2504822 |
 
 ## Status
 
