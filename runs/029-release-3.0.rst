@@ -155,5 +155,6 @@ Not checked
 - Setup lost 11.5 ps from global to detailed route on the release layout, and the repair cells' count
   rose against 2.0 while their area fell; neither was traced.
 - The run of 3159266 was stopped after ``equiv`` failed, so its other checks are not read here.
-- ``make signoff`` was not run again at the commits after 48e812f, which change documents and records
-  only.
+- A clean-clone ``make signoff`` of a616831, against the committed ``runs/signoff.csv``, gave SIGNOFF
+  PASS for ``cse_1200mhz`` with record 19 of 19; its ``cse`` run and own checks had not ended when this
+  record was written.

@@ -80,8 +80,9 @@ Open:
   neither was traced.
 - The README of 48e812f itself still held place-holders for these figures; the later commits fill them
   from the release run.
-- `make signoff` was not run as a whole at the commits after 48e812f, whose changes are documents,
-  records and `runs/signoff.csv`, so its record comparison has not been seen against that file.
+- `make signoff` from a clean clone of a616831, which compares against the committed
+  `runs/signoff.csv`, gave SIGNOFF PASS for `cse_1200mhz` with record 19 of 19 (29 passed); its `cse`
+  run and own checks had not ended when this README was written, so they are not counted here.
 - The `scan_en` setup and hold figures of the integration notes are from 822c8b1 and were not rerun.
 - Carried from 2.1: no sign-off mutant has been drawn on the `STATUS` read line of ERROR_PENDING;
   mutant survivors on unchanged lines without a bench case (record "Survivors of the mutant draws on
