@@ -312,7 +312,8 @@ registered decision on the command presented in the cycle before. It is high in 
 when all of the following held in cycle ``t-1``:
 
 - ``cmd_valid`` was high and no command was taken (``cmd_valid`` and ``cmd_ready`` were not both high).
-- ``CTRL.ENABLE`` was set and the engine was out of reset (see Reset).
+- ``CTRL.ENABLE`` was set and the engine was out of reset, and cycle ``t`` is not L2 of a reset (see
+  Reset).
 - Fewer than two commands were in the engine.
 - The presented command was not a save of a warp whose restore was in the engine.
 
@@ -679,9 +680,13 @@ engine is in reset from cycle L2 through cycle E1, and out of reset from cycle E
 - Every command in the engine is dropped without ``cmd_done``. All pointers, counts, the credit count,
   ``CTRL``, ``SAVE_BASE``, ``ERROR``, ``ERROR_INFO`` and the counters return to zero. SRAM contents are kept but are
   not used again.
-- In every cycle from L3 through E2, ``rr_ready``, ``rs_ready``, ``cmd_ready``, ``csr_ack``,
-  ``sv_valid``, ``wb_valid`` and ``cmd_done`` are low. A transfer taken in the first two cycles of a
-  reset is lost with the rest of the engine's state.
+- In every cycle from L2 through E2, ``rr_ready``, ``rs_ready`` and ``cmd_ready`` are low, so no port
+  takes a transfer while the engine is in reset. From L3 through E2, ``csr_ack``, ``sv_valid``,
+  ``wb_valid`` and ``cmd_done`` are low as well. A transfer taken in cycle L0 or L1 is lost with the
+  rest of the engine's state, and a command taken there gets no ``cmd_done``.
+- A command that is still presented in cycle L2 is not taken during the reset. Its source may hold it
+  through the reset, and it is taken once ``CTRL.ENABLE`` is set again and then completes with
+  ``cmd_done``.
 - From edge L3 on, ``sv_first``, ``sv_last``, ``sv_addr`` and ``wb_index`` are 0 until the first
   beat of their port. ``sv_data``, ``wb_data`` and ``csr_rdata`` are qualified by their valid or
   acknowledge only.

@@ -201,6 +201,10 @@ macro instances carry 10% derates because they have only a typical view.
 unit sees the reset two cycles after the port. The specification's minimum reset length of 4 cycles
 covers these two stages and one cycle in which every unit is reset. The credit counter and its input
 register take the reset from the first stage, so that a credit in the first cycle after reset counts.
+The three ready registers (``rr_ready``, ``rs_ready``, ``cmd_ready``) also clear from the first stage,
+a cycle ahead of their units, so that no port takes a transfer in cycle L2, the first cycle in which the
+engine is in reset. Each of them sits at its own edge, so the first stage drives three long wires, each
+with a full cycle.
 
 Every flip-flop is a scan flip-flop, in 16 chains, swapped in after the floorplan and stitched by
 location after global placement. Once the clock tree is built, each chain keeps its flops and ports

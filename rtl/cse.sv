@@ -218,6 +218,7 @@ module cse #(
   ) u_sequencer (
     .clock              (core_clk),
     .reset_n            (unit_reset_n[RESET_SEQUENCER]),
+    .boundary_reset_n   (boundary_reset_n),
     .scan_en            (scan_en),
     .ctrl_enable        (ctrl_enable),
     .ctrl_raw           (ctrl_raw),
@@ -272,6 +273,7 @@ module cse #(
   ) u_intake (
     .clock            (core_clk),
     .reset_n          (unit_reset_n[RESET_INTAKE]),
+    .boundary_reset_n (boundary_reset_n),
     .scan_en          (scan_en),
     .rr_valid         (rr_valid),
     .rr_ready         (rr_ready),

@@ -619,15 +619,23 @@ module cse_formatter #(
     if (!reset_n) begin
       restore_state <= RESTORE_IDLE;
       entries_left <= 9'd0;
-      rs_ready <= 1'b0;
       header_mismatch <= 1'b0;
       restore_table_done <= 1'b0;
     end else begin
       restore_state <= restore_state_next;
       entries_left <= entries_left_next;
-      rs_ready <= push ? ready_push : ready_idle;
       header_mismatch <= (restore_state == RESTORE_HEADER) && head_valid && !header_match;
       restore_table_done <= (restore_state == RESTORE_TABLE) && (entries_left == 9'd0);
+    end
+  end
+
+  // Ready falls with the boundary reset register, a cycle ahead of the unit reset, so that no beat is
+  // taken in the first cycle in which the engine is in reset.
+  always_ff @(posedge clock) begin
+    if (!reset_n || !boundary_reset_n) begin
+      rs_ready <= 1'b0;
+    end else begin
+      rs_ready <= push ? ready_push : ready_idle;
     end
   end
 

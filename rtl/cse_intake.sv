@@ -8,6 +8,7 @@ module cse_intake #(
 ) (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 boundary_reset_n,
   input  logic                 scan_en,
   // REGISTER READ PORT
   input  logic                 rr_valid,
@@ -149,8 +150,10 @@ module cse_intake #(
   assign ready_idle = (head_valid && head_match) ? (remaining > 10'd1) : (remaining > 10'd0);
   assign ready_push = (head_valid && head_match) ? (remaining > 10'd2) : (remaining > 10'd1);
 
+  // Ready falls with the boundary reset register, a cycle ahead of the unit reset, so that no beat is
+  // taken in the first cycle in which the engine is in reset.
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_n || !boundary_reset_n) begin
       rr_ready <= 1'b0;
     end else begin
       rr_ready <= ring_save && !ring_start && ring_space && (push ? ready_push : ready_idle);

@@ -7,6 +7,7 @@ module cse_sequencer #(
 ) (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 boundary_reset_n,
   input  logic                 scan_en,
   // CONTROL
   input  logic                 ctrl_enable,
@@ -114,18 +115,26 @@ module cse_sequencer #(
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       head <= 1'b0;
-      cmd_ready <= 1'b0;
       cmd_done <= 1'b0;
       save_completed <= 1'b0;
       restore_completed <= 1'b0;
       bad_command <= 1'b0;
     end else begin
       head <= head ^ finish;
-      cmd_ready <= cmd_valid && !cmd_ready && ctrl_enable && !(counted[0] && counted[1]) && !save_waits;
       cmd_done <= finish;
       save_completed <= finish && !entry_restore[head];
       restore_completed <= finish && entry_restore[head];
       bad_command <= (entry_fresh[0] && entry_bad[0]) || (entry_fresh[1] && entry_bad[1]);
+    end
+  end
+
+  // A command held from cycle L1 of a reset waits for the engine to leave it, so ready falls with the
+  // boundary reset register, a cycle ahead of the unit reset.
+  always_ff @(posedge clock) begin
+    if (!reset_n || !boundary_reset_n) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= cmd_valid && !cmd_ready && ctrl_enable && !(counted[0] && counted[1]) && !save_waits;
     end
   end
 
