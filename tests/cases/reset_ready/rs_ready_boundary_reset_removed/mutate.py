@@ -1,0 +1,8 @@
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[4] / 'scripts'))
+from reset_ready import mutate
+
+# A copy of the formatter whose rs_ready falls with the unit reset only, a cycle after the boundary reset.
+mutate(sys.argv[1], sys.argv[2], 'rs_ready')
