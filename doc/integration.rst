@@ -128,27 +128,17 @@ clock-to-output in both. Apart from ``scan_en``, the arcs of a shift model agree
 model at the same corner within 0.01 ps. The two address bits that the register port ignores,
 ``csr_addr[1:0]``, have no arc in any model.
 
-``scan_en`` reaches every scan flop through a buffer tree, so its setup time is longer than the
-func period:
+``scan_en`` reaches every scan flop through a buffer tree, so its setup time is long against the
+func period. The ranges below span every table of its setup and hold groups in the shift models, over
+the slews that the tables' indices cover at the clock pin and at ``scan_en``. They are read from the
+views of the build that these notes were generated from, and the advice on how far ahead to launch a
+change of ``scan_en`` follows from them:
 
-.. list-table::
-   :header-rows: 1
+.. figures: scan_enable begin
 
-   * - model
-     - setup (ps)
-     - hold (ps)
-   * - ``cse_shift_SS.lib``
-     - 1095 to 1187
-     - 92 to 175
-   * - ``cse_shift_FF.lib``
-     - 632 to 723
-     - 64 to 115
+.. figures: scan_enable end
 
-The ranges span the models' tables, with slews up to 320 ps at both pins. They come from the run of
-``make views`` at commit 822c8b1, before release 1.1, and were not run again for later releases. The
-shift models of the 3.0 views carry the current figures. A change of ``scan_en`` should therefore
-reach the pin more than one func cycle ahead of the clock edge that samples it. At the 10 ns shift
-period this leaves ample room.
+At the 10 ns shift period the launch has ample room.
 
 Placement at the core level
 ---------------------------
@@ -972,11 +962,16 @@ differ from the one-corner sessions, the section above lists the difference, and
 are the ones used here.
 
 The shift models were read back for their ports and arcs only. No timing session was run with them,
-at the core level or of the model alone, so the shift at 100 MHz was timed at the block level only. In
-the run of ``make views`` at commit 822c8b1, before release 1.1, the read-back of the hand-off
-constraints gave a worst shift setup slack of 8066.5 ps at SS and a worst shift hold slack of 9.8 ps
-at FF. That read-back was not run again for later releases. The two ignored address bits of the
-register port have no arc in any model.
+at the core level or of the model alone, so the shift at 100 MHz was timed at the block level only.
+That timing is the read-back of the hand-off netlist, parasitics and constraints of both modes, which
+every run of ``make views`` repeats. Its worst slacks, from the views of the build that these notes
+were generated from:
+
+.. figures: read_back begin
+
+.. figures: read_back end
+
+The two ignored address bits of the register port have no arc in any model.
 
 The three SPEF files come from the platform's single extraction model, so no RC corner spread is in
 the views, and no coupling or noise figures are delivered. The static drop is taken with ideal supplies

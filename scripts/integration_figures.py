@@ -4,6 +4,7 @@ import hashlib
 import json
 import re
 import sys
+import tomllib
 from bisect import bisect_right
 from collections import Counter, defaultdict
 from pathlib import Path
@@ -11,6 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 CORNERS = ('SS', 'TT', 'FF')
+SHIFT_CORNERS = ('SS', 'FF')
+MODES = ('func', 'shift')
 EDGES = ('west', 'east', 'south')
 INTERFACES = {
     'west': 'register read and write-back',
@@ -171,6 +174,83 @@ def clock_tree_delays(library, cell, path, slew):
         if kind not in delays:
             raise FigureError(f'{path}: core_clk has no {kind} arc')
     return delays
+
+
+# SCAN ENABLE
+def constraint_table(library, group, path):
+    name = group.arguments[0] if group.arguments else ''
+    values = [number(value, path) for row in group.complex['values'] for entry in row for value in entry.split(',')]
+    if name == 'scalar':
+        return {}, values
+    templates = library.find('lu_table_template', name)
+    if not templates:
+        raise FigureError(f'{path}: no template {name}')
+    indices, points = {}, 1
+    for axis in ('1', '2', '3'):
+        variable = templates[0].attributes.get(f'variable_{axis}')
+        if variable is None:
+            break
+        entries = group.complex.get(f'index_{axis}') or templates[0].complex.get(f'index_{axis}')
+        if not entries:
+            raise FigureError(f'{path}: template {name} has no index_{axis}')
+        indices[variable] = [number(value, path) for value in entries[0][0].split(',')]
+        points *= len(indices[variable])
+    if len(values) != points:
+        raise FigureError(f'{path}: table {name} has {len(values)} values for {points} points')
+    return indices, values
+
+
+# Least and greatest setup and hold over every table of the pin, and the slews that the tables cover
+def scan_enable_checks(path, pin_name='scan_en'):
+    library, _ = read_liberty(path)
+    if library.attributes.get('time_unit') != '1ps':
+        raise FigureError(f'{path}: time unit {library.attributes.get("time_unit")}, not 1ps')
+    pins = liberty_pins(liberty_cell(library, path))
+    if pin_name not in pins:
+        raise FigureError(f'{path}: no pin {pin_name}')
+    figures = {'slews': {}}
+    slews = defaultdict(list)
+    for kind in ('setup', 'hold'):
+        groups = [timing for timing in pins[pin_name].find('timing')
+                  if timing.attributes.get('timing_type') == f'{kind}_rising']
+        if not groups:
+            raise FigureError(f'{path}: pin {pin_name} has no {kind}_rising timing group')
+        values = []
+        for timing in groups:
+            where = f'{path}: the {kind}_rising group of {pin_name}'
+            if timing.attributes.get('related_pin') != 'core_clk':
+                raise FigureError(f'{where} is not related to core_clk')
+            for edge in ('rise_constraint', 'fall_constraint'):
+                tables = timing.find(edge)
+                if not tables:
+                    raise FigureError(f'{where} has no {edge} table')
+                indices, table_values = constraint_table(library, tables[0], f'{where}, {edge}')
+                values += table_values
+                for variable, index in indices.items():
+                    slews[variable] += index
+        figures[kind] = (min(values), max(values))
+    for variable, pin in (('related_pin_transition', 'core_clk'), ('constrained_pin_transition', pin_name)):
+        if not slews[variable]:
+            raise FigureError(f'{path}: the tables of {pin_name} are not indexed by the slew at {pin}')
+        figures['slews'][pin] = (min(slews[variable]), max(slews[variable]))
+    return figures
+
+
+# Func period of each sign-off grade, in ps
+def grade_periods(paths):
+    periods = {}
+    for path in paths:
+        try:
+            limits = tomllib.loads(read(path))
+        except tomllib.TOMLDecodeError as error:
+            raise FigureError(f'{path}: {error}') from None
+        clocks = [clock for clock in limits.get('timing', {}).get('clock', []) if 'func' in clock.get('modes', [])]
+        if len(clocks) != 1 or 'period_ns' not in clocks[0]:
+            raise FigureError(f'{path}: no single func clock with a period')
+        periods[Path(path).name.split('.')[0]] = clocks[0]['period_ns'] * 1000
+    if not periods:
+        raise FigureError('no sign-off grade given')
+    return periods
 
 
 # CONSTRAINTS
@@ -358,6 +438,22 @@ def read_clock_report(path):
     return figures
 
 
+# READ-BACK
+# The views' own timing read-back: the hand-off netlist, parasitics and constraints of both modes per corner
+def read_back_slacks(path, corner):
+    text = read(path)
+    if not re.search(rf'^READ-BACK timing {corner} PASSED$', text, re.M):
+        raise FigureError(f'{path}: the timing read-back at {corner} did not pass')
+    slacks = {}
+    for mode in MODES:
+        for side in ('setup', 'hold'):
+            found = re.findall(rf'^read-back timing {corner}: {mode}_{corner}: worst {side} slack (\S+) ps$', text, re.M)
+            if len(found) != 1:
+                raise FigureError(f'{path}: no single line of the worst {side} slack of {mode}_{corner}')
+            slacks[mode, side] = number(found[0], path)
+    return slacks
+
+
 # SIGN-OFF
 def read_ir_log(path):
     text = read(path)
@@ -451,6 +547,58 @@ def ps(value):
     return f'{value:.1f}'
 
 
+def shift_figures(scan_enable, read_back, periods, sources):
+    enable_header = ['model', 'setup (ps)', 'hold (ps)', 'core_clk slew (ps)', 'scan_en slew (ps)']
+    enable_rows = []
+    for corner in SHIFT_CORNERS:
+        checks = scan_enable[corner]
+        enable_rows.append([Path(sources[f'shift_{corner}']).name]
+                           + [f'{ps(checks[kind][0])} to {ps(checks[kind][1])}' for kind in ('setup', 'hold')]
+                           + [f'{ps(checks["slews"][pin][0])} to {ps(checks["slews"][pin][1])}'
+                              for pin in ('core_clk', 'scan_en')])
+
+    # Cycles ahead of the sampling edge
+    # A change that must arrive more than the setup time ahead of the edge needs one whole cycle more than
+    # the cycles that the setup time spans, even when it spans a whole number of them.
+    longest = scan_enable['SS']['setup'][1]
+    grades = sorted(periods.items(), key=lambda item: item[1])
+    ahead = {name: int(longest // period) + 1 for name, period in grades}
+    spans = ' and '.join(f'{longest / period:.2f} func cycles at {period:g} ps' for name, period in grades)
+    if len(set(ahead.values())) == 1:
+        launch = f'at least {ahead[grades[0][0]]} cycles ahead of the core_clk edge that samples it at each grade\'s period'
+    else:
+        launch = ('at least ' + ' and '.join(f'{ahead[name]} cycles ahead at {period:g} ps' for name, period in grades)
+                  + ' of the core_clk edge that samples it')
+    left = ' and '.join(f'{ps(ahead[name] * period - longest)} ps at {period:g} ps' for name, period in grades)
+    cycle_lines = [f'The greatest setup time at SS, {ps(longest)} ps, spans {spans}.',
+                   f'A change of scan_en must therefore be launched {launch}, which leaves {left} for the '
+                   'core\'s path to the pin.']
+
+    # Read-back slacks
+    slack_header = ['corner'] + [f'{mode} {side} (ps)' for mode in MODES for side in ('setup', 'hold')]
+    slack_rows = [[corner] + [ps(read_back[corner][mode, side]) for mode in MODES for side in ('setup', 'hold')]
+                  for corner in CORNERS]
+    least = {side: min(CORNERS, key=lambda corner: read_back[corner]['shift', side]) for side in ('setup', 'hold')}
+    least_line = (f'The least shift slack is {ps(read_back[least["setup"]]["shift", "setup"])} ps for setup at '
+                  f'{least["setup"]} and {ps(read_back[least["hold"]]["shift", "hold"])} ps for hold at {least["hold"]}.')
+
+    lines = ['6. Scan enable in the shift models and read-back of the hand-off constraints', '',
+             'setup and hold: every table of the setup_rising and hold_rising groups of pin scan_en in '
+             + ', '.join(sources[f'shift_{corner}'] for corner in SHIFT_CORNERS),
+             'grades: ' + ', '.join(f'{name} at {period:g} ps' for name, period in grades), '']
+    lines += table(enable_header, enable_rows)
+    lines += [''] + cycle_lines + ['']
+    lines += ['worst slacks of the timing read-back of the views: '
+              + ', '.join(sources[f'read_back_{corner}'] for corner in CORNERS), '']
+    lines += table(slack_header, slack_rows)
+    lines += ['', least_line, '']
+    blocks = {'scan_enable': rst_table(['model', 'setup (ps)', 'hold (ps)', '``core_clk`` slew (ps)',
+                                        '``scan_en`` slew (ps)'], [[f'``{row[0]}``'] + row[1:] for row in enable_rows]),
+              'read_back': rst_table(slack_header, slack_rows) + ['', least_line]}
+    blocks['scan_enable'] += ['', ' '.join(cycle_lines).replace('scan_en', '``scan_en``').replace('core_clk', '``core_clk``')]
+    return lines, blocks
+
+
 def figures(arguments):
     build = Path(arguments.build)
     signoff = Path(arguments.signoff)
@@ -466,6 +614,13 @@ def figures(arguments):
     sdc = read_sdc(source('sdc', views / 'cse_func.sdc'))
     period, setup_uncertainty, hold_uncertainty = sdc['period'], sdc['uncertainty_setup'], sdc['uncertainty_hold']
     readme = read(source('readme', views / 'README.txt'))
+
+    # Shift models and the read-back of the hand-off constraints
+    periods = grade_periods(arguments.grade)
+    scan_enable = {corner: scan_enable_checks(source(f'shift_{corner}', views / f'cse_shift_{corner}.lib'))
+                   for corner in SHIFT_CORNERS}
+    read_back = {corner: read_back_slacks(source(f'read_back_{corner}', views / 'work' / 'read_back' / f'timing_{corner}.log'),
+                                          corner) for corner in CORNERS}
 
     # Edges of the signal pins
     directions, edges, layers = {}, defaultdict(list), {}
@@ -756,6 +911,12 @@ def figures(arguments):
     notes.append('reference pin of the budgets: ' + ', '.join(sorted(sdc['reference'])))
     notes.append('case analysis: ' + ', '.join(f'{port} = {value}' for port, value in sorted(sdc['case'].items())))
     lines += ['5. Stated in the views', ''] + notes + ['']
+
+    # 6. SCAN ENABLE AND READ-BACK
+    shift_lines, shift_blocks = shift_figures(scan_enable, read_back, periods, sources)
+    lines += shift_lines
+    rst.update(shift_blocks)
+
     lines += ['sources:'] + [f'  {key}: {path}' for key, path in sorted(sources.items())]
     rst['views'] = [f'- {note}' for note in notes[:-2]]
     rst['views'] += ['- reference pin of the budgets: ' + ', '.join(f'``{pin}``' for pin in sorted(sdc['reference'])),
@@ -797,6 +958,7 @@ def main():
     step.add_argument('--work', required=True)
     step.add_argument('--cells', required=True)
     step.add_argument('--macro', action='append', default=[])
+    step.add_argument('--grade', action='append', default=[])
     step.add_argument('--doc')
     step.add_argument('out')
     arguments = parser.parse_args()
