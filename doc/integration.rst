@@ -957,9 +957,9 @@ two groups apart may take the later arc for hold as well.
 The constraints' budgets name an internal register clock pin as their reference pin. That pin is not in
 the abstract or the models, so the delivered SDC serves block-level timing only. At the core level the
 budgets must be counted from the ``core_clk`` pin, moved by the insertion delay in the clock table. The
-views' README gives a mean arrival for each corner from a session with every corner loaded. Where those
-differ from the one-corner sessions, the section above lists the difference, and the one-corner figures
-are the ones used here.
+views' README gives a mean arrival for each corner, each from a session with that corner alone, as are
+the models. The figures above come from sessions of their own, and where the two differ by more than
+1 ps the section above lists the difference.
 
 The shift models were read back for their ports and arcs only. No timing session was run with them,
 at the core level or of the model alone, so the shift at 100 MHz was timed at the block level only.

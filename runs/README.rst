@@ -317,3 +317,13 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 0
      - 15,074 um2, 64%; 99.73 and 88.28 mW; drop 0.75% and 0.66%; hold cells 5,381
+   * - Ready outputs in the first cycle of a reset
+     - 0793c5a
+     - make signoff RECORD=1 in a clean clone: flow to GDS, views, SIGNOFF PASS of cse_1200mhz and cse
+       (28 passed each), own checks, 14 of 14 steps in 2 h 5 min
+     - +29.6 (833 ps), +139.6 (943 ps)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 15,103 um2, 64%; 99.70 and 88.26 mW; drop 1.00% and 0.88%
