@@ -6,10 +6,25 @@ file. The behaviour at the ports is in the Interface specification, and the floo
 Implementation plan.
 
 The block is delivered as release 3.0, a new layout of the release 2.1 function in the shader core's
-smaller slot. It is signed off with ``core_clk`` at 833 ps (the 1.2 GHz grade, configuration
+smaller slot, with one fix at the ports since (section Reset fix). The figures below come from the
+layout of commit 0793c5a, which carries that fix. It is signed off with ``core_clk`` at 833 ps (the 1.2 GHz grade, configuration
 ``cse_1200mhz``) and at 943 ps (1.06 GHz, configuration ``cse``), both on the one layout. ``ID`` reads
 the same on every release. The timing models and constraints of mode ``func`` are written at 833 ps,
 and every figure below is at that period unless it names the 1.06 GHz grade.
+
+Reset fix
+---------
+
+In release 3.0, ``rr_ready``, ``rs_ready`` and ``cmd_ready`` could be high in cycle L2 of a reset, the
+first cycle in which the engine is in reset (Interface specification, section Reset). A command that
+its source held from cycle L1 was then taken and lost without ``cmd_done``. The three ready outputs are
+now low in every cycle from L2 through E2, and a command that is still presented in L2 is taken once
+``CTRL.ENABLE`` is set again after the reset. A command taken in L0 or L1 is still lost with the rest of
+the engine's state, and a register request presented in L0 is still acknowledged in L2.
+
+The block was synthesized, placed and routed again with the fix. The outline, the pins and their
+positions, the abstract and the M9 landing points are those of release 3.0, and the timing models,
+parasitics, constraints and GDS are new.
 
 Release 3.0
 -----------
@@ -136,6 +151,29 @@ change of ``scan_en`` follows from them:
 
 .. figures: scan_enable begin
 
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - setup (ps)
+     - hold (ps)
+     - ``core_clk`` slew (ps)
+     - ``scan_en`` slew (ps)
+   * - ``cse_shift_SS.lib``
+     - 1802.3 to 1981.0
+     - 44.7 to 164.3
+     - 0.0 to 310.7
+     - 0.0 to 319.7
+   * - ``cse_shift_FF.lib``
+     - 959.9 to 1024.9
+     - 51.9 to 107.4
+     - 0.0 to 309.9
+     - 0.0 to 319.7
+
+The greatest setup time at SS, 1981.0 ps, spans 2.38 func cycles at 833 ps and 2.10 func cycles at 943 ps. A change of ``scan_en`` must therefore be launched at least 3 cycles ahead of the ``core_clk`` edge that samples it at each grade's period, which leaves 518.0 ps at 833 ps and 848.0 ps at 943 ps for the core's path to the pin.
+
 .. figures: scan_enable end
 
 At the 10 ns shift period the launch has ample room.
@@ -214,54 +252,54 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - headroom (ps)
    * - west
      - input
-     - ``rr_valid``
-     - 96.4
+     - ``wb_ready``
+     - 128.2
      - 375.0
      - 833 - 28 - 375 = 430.0
-     - 341.4
-     - 88.6
+     - 375.1
+     - 54.9
    * - west
      - output
-     - ``wb_index[1]``
-     - 495.5
+     - ``rr_ready``
+     - 534.8
      - 375.0
      - 833 - 28 - 375 = 430.0
-     - 250.5
-     - 179.5
+     - 287.9
+     - 142.1
    * - east
      - input
-     - ``rs_data[422]``
-     - 29.7
+     - ``rs_valid``
+     - 43.2
      - 470.0
      - 833 - 28 - 470 = 335.0
-     - 274.7
-     - 60.3
+     - 290.0
+     - 45.0
    * - east
      - output
-     - ``sv_data[128]``
-     - 493.2
+     - ``sv_data[236]``
+     - 497.4
      - 470.0
      - 833 - 28 - 470 = 335.0
-     - 248.3
-     - 86.7
+     - 250.5
+     - 84.5
    * - south
      - input
-     - ``csr_wdata[2]``
-     - 11.8
+     - ``cmd_warp[4]``
+     - 4.7
      - 510.0
      - 833 - 28 - 510 = 295.0
-     - 256.8
-     - 38.2
+     - 251.6
+     - 43.4
    * - south
      - output
-     - ``scan_out[8]``
+     - ``scan_out[4]``
      - 461.0
      - 510.0
      - 833 - 28 - 510 = 295.0
-     - 216.0
-     - 79.0
+     - 214.1
+     - 80.9
 
-Model: ``cse_SS.lib``. Mean clock arrival at SS: 245.0 ps.
+Model: ``cse_SS.lib``. Mean clock arrival at SS: 246.9 ps.
 
 .. figures: ports end
 
@@ -366,54 +404,54 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - headroom (ps)
    * - west
      - input
-     - ``rr_data[165]``
-     - 112.4
+     - ``wb_ready``
+     - 111.2
      - 0.0
      - at most 0 - 8 = -8.0
-     - -35.7
-     - 27.7
+     - -36.1
+     - 28.1
    * - west
      - output
-     - ``wb_data[286]``
-     - 205.5
+     - ``wb_data[287]``
+     - 204.0
      - 0.0
      - at least 8 - 0 = 8.0
-     - 57.5
-     - 49.5
+     - 56.7
+     - 48.7
    * - east
      - input
-     - ``sv_credit``
-     - 98.7
+     - ``rs_data[490]``
+     - 107.3
      - 0.0
      - at most 0 - 8 = -8.0
-     - -49.3
-     - 41.3
+     - -40.0
+     - 32.0
    * - east
      - output
-     - ``sv_valid``
-     - 205.7
+     - ``sv_addr[4]``
+     - 207.6
      - 0.0
      - at least 8 - 0 = 8.0
-     - 57.6
-     - 49.6
+     - 60.3
+     - 52.3
    * - south
      - input
-     - ``csr_addr[6]``
-     - 110.5
+     - ``csr_addr[9]``
+     - 109.8
      - 0.0
      - at most 0 - 8 = -8.0
      - -37.5
      - 29.5
    * - south
      - output
-     - ``cmd_done``
-     - 202.9
+     - ``scan_out[14]``
+     - 196.0
      - 0.0
      - at least 8 - 0 = 8.0
-     - 54.9
-     - 46.9
+     - 48.7
+     - 40.7
 
-Model: ``cse_FF.lib``. Mean clock arrival at FF: 148.1 ps.
+Model: ``cse_FF.lib``. Mean clock arrival at FF: 147.3 ps.
 
 .. figures: hold end
 
@@ -448,35 +486,35 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - spread (ps)
      - model min period (ps)
    * - SS
-     - 147.7
-     - 262.9
-     - 245.0
-     - 245.0
-     - 2776
-     - 237.4
-     - 260.3
-     - 22.9
-     - 799.0
+     - 109.7
+     - 257.0
+     - 246.9
+     - 246.9
+     - 2774
+     - 239.7
+     - 259.6
+     - 19.9
+     - 798.0
    * - TT
-     - 108.0
-     - 198.1
-     - 182.6
-     - 182.6
-     - 2776
-     - 176.9
-     - 194.4
-     - 17.5
-     - 572.0
+     - 78.1
+     - 191.6
+     - 182.8
+     - 182.7
+     - 2774
+     - 177.5
+     - 194.1
+     - 16.6
+     - 573.0
    * - FF
-     - 86.2
-     - 162.7
-     - 148.1
-     - 148.1
-     - 2776
-     - 143.0
-     - 159.3
-     - 16.3
-     - 452.7
+     - 60.7
+     - 156.4
+     - 147.3
+     - 147.3
+     - 2774
+     - 142.5
+     - 157.9
+     - 15.4
+     - 460.1
 
 By edge, earliest to latest arrival at the port registers (count):
 
@@ -488,17 +526,17 @@ By edge, earliest to latest arrival at the port registers (count):
      - east
      - south
    * - SS
-     - 238.2 to 260.3 (1055)
-     - 237.4 to 251.4 (1583)
-     - 240.0 to 257.3 (138)
+     - 240.2 to 255.4 (1055)
+     - 239.9 to 259.6 (1583)
+     - 239.7 to 259.2 (136)
    * - TT
-     - 176.9 to 194.4 (1055)
-     - 177.1 to 187.8 (1583)
-     - 179.3 to 194.0 (138)
+     - 177.8 to 188.5 (1055)
+     - 177.5 to 192.0 (1583)
+     - 178.0 to 194.1 (136)
    * - FF
-     - 143.0 to 157.8 (1055)
-     - 143.3 to 154.2 (1583)
-     - 144.9 to 159.3 (138)
+     - 143.4 to 153.5 (1055)
+     - 142.9 to 154.6 (1583)
+     - 142.5 to 157.9 (136)
 
 .. figures: clock end
 
@@ -576,21 +614,21 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
      - power (mW)
      - worst at
    * - VDD
-     - 5.24
-     - 0.75
+     - 6.97
+     - 1.00
      - 2 %
-     - 1.25
+     - 1.00
      - 0.7
      - 99.7
-     - memory_clock_tap_1 (55.971, 82.89)
+     - memory_clock_tap_21 (45.387, 42.39)
    * - VSS
-     - 4.94
-     - 0.71
+     - 6.51
+     - 0.93
      - 2 %
-     - 1.29
+     - 1.07
      - 0
      - 99.7
-     - memory_clock_tap_0 (55.917, 82.62)
+     - memory_clock_tap_1 (45.279, 42.12)
 
 .. figures: supply end
 
@@ -755,7 +793,7 @@ Release 3.0 uses none of them.
 ``make spare-table`` (``scripts/spare_cells.py``) writes the table of clusters, with each cluster's
 place and contents and the counts of cells and tie cells in its title, from the final DEF of the
 release build. ``make spare-check`` holds that DEF to the placement's plan. The table below comes from
-the final DEF of the 3.0 layout (flow of commit 3159266).
+the final DEF of the layout of commit 0793c5a.
 
 .. list-table:: Spare cells: 25 clusters, 525 cells, 75 tie cells (positions in um, lower left of the die)
    :header-rows: 1
@@ -768,152 +806,152 @@ the final DEF of the 3.0 layout (flow of commit 3159266).
      - Ties
      - Contents
    * - c00
-     - 19.8, 21.7
-     - 18.1-21.4, 19.4-23.5
+     - 19.2, 22.6
+     - 17.0-21.4, 20.0-25.1
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c01
-     - 47.2, 22.5
-     - 45.6-48.4, 20.5-23.8
+     - 47.2, 22.2
+     - 45.3-49.4, 20.0-24.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c02
-     - 75.2, 22.0
-     - 73.5-76.5, 20.2-24.0
+     - 76.2, 23.1
+     - 73.8-78.0, 20.8-25.4
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c03
-     - 103.1, 21.9
-     - 100.9-104.8, 20.0-24.6
+     - 102.5, 22.6
+     - 101.4-104.7, 20.5-24.6
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c04
-     - 130.9, 22.2
-     - 128.8-132.4, 20.8-23.8
+     - 130.2, 23.9
+     - 128.5-132.6, 21.6-26.2
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c05
-     - 20.8, 56.5
-     - 19.2-22.5, 54.5-58.6
+     - 19.2, 55.5
+     - 17.3-20.7, 53.2-57.5
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c06
-     - 52.0, 56.0
-     - 50.7-53.7, 54.5-57.8
+     - 51.6, 55.5
+     - 50.7-53.7, 52.6-58.1
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c07
-     - 74.9, 46.8
-     - 73.1-76.8, 45.6-47.2
+     - 74.2, 46.5
+     - 71.3-77.1, 44.8-47.2
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c08
-     - 98.4, 56.4
-     - 97.1-99.2, 54.3-58.9
+     - 98.6, 56.5
+     - 96.1-99.2, 53.7-58.9
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c09
-     - 131.0, 56.2
-     - 129.3-132.5, 54.8-58.3
+     - 131.2, 56.0
+     - 128.8-133.9, 53.7-57.8
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c10
-     - 19.2, 89.7
-     - 17.8-20.5, 88.3-91.0
+     - 19.3, 90.7
+     - 17.0-20.8, 88.8-92.6
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c11
      - 47.1, 89.7
-     - 45.7-48.5, 88.6-90.7
+     - 46.0-48.2, 88.6-91.0
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c12
-     - 75.4, 88.6
-     - 74.0-76.6, 87.2-89.9
+     - 74.9, 90.2
+     - 73.1-77.1, 88.0-92.1
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c13
-     - 103.0, 90.0
-     - 101.9-104.4, 88.6-91.3
+     - 103.3, 89.8
+     - 102.3-104.8, 88.6-90.7
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c14
-     - 130.8, 90.2
-     - 129.2-132.1, 88.8-91.5
+     - 130.4, 90.5
+     - 128.2-132.5, 88.6-92.9
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c15
-     - 18.8, 123.9
-     - 17.3-20.5, 121.8-125.0
+     - 19.5, 123.6
+     - 17.4-21.8, 122.0-125.3
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c16
-     - 46.9, 123.8
-     - 45.7-48.1, 122.3-124.7
+     - 47.1, 123.7
+     - 45.7-48.3, 122.3-124.7
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c17
-     - 75.3, 123.7
-     - 73.5-76.4, 122.8-125.0
+     - 76.1, 123.3
+     - 73.8-77.9, 121.5-124.7
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c18
-     - 103.0, 125.2
-     - 101.1-105.3, 123.7-127.2
+     - 102.4, 123.0
+     - 101.0-103.6, 121.5-124.5
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c19
-     - 132.1, 123.9
-     - 129.6-134.2, 122.0-126.1
+     - 130.9, 123.6
+     - 129.5-132.3, 122.3-124.7
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c20
-     - 19.3, 157.1
-     - 17.4-21.1, 155.2-159.0
+     - 18.4, 158.1
+     - 16.4-21.0, 155.8-160.1
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c21
-     - 51.3, 158.3
-     - 50.7-52.6, 155.5-160.7
+     - 51.3, 157.2
+     - 50.7-52.3, 155.2-159.3
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c22
-     - 63.3, 158.1
-     - 61.6-64.4, 156.3-160.1
+     - 86.1, 157.5
+     - 85.4-87.3, 156.1-159.3
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c23
-     - 98.4, 158.0
-     - 97.1-99.2, 155.8-159.6
+     - 98.6, 156.3
+     - 96.6-99.2, 153.9-158.5
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
    * - c24
-     - 129.9, 157.6
-     - 128.3-131.7, 156.1-159.0
+     - 131.3, 158.2
+     - 129.7-132.8, 156.9-159.6
      - 21
      - 3
      - INVx1 x4, NAND2x1 x3, NOR2x1 x3, AOI21x1 x2, BUFx2 x2, INVx2 x2, OAI21x1 x2, AOI211x1 x1, AOI22x1 x1, OAI22x1 x1
@@ -934,8 +972,8 @@ Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdi
 - cse_TT.lib note: Early times stand in the groups with an sdf_cond.
 - cse_FF.lib comment: Estimate: the SRAM macros (fakeregfile_64x64, fakeram7_256x34) have a typical view only, which this model uses at every corner.
 - cse_FF.lib note: Early times stand in the groups with an sdf_cond.
-- README.txt: mean clock arrival of func SS 245.0 ps (reference -0.0 ps), TT 182.6 ps (reference +0.1 ps), FF 148.1 ps (reference +0.3 ps)
-- reference pin of the budgets: ``gen_bank[1].u_bank.read_data[9]$_DFF_P_/CLK``
+- README.txt: mean clock arrival of func SS 246.9 ps (reference +0.0 ps), TT 182.7 ps (reference -0.8 ps), FF 147.3 ps (reference -1.6 ps)
+- reference pin of the budgets: ``u_pack_xbar.crossbar_enable[19]$_DFF_P_/CLK``
 - case analysis: ``scan_en`` = 0
 
 .. figures: views end
@@ -968,6 +1006,34 @@ every run of ``make views`` repeats. Its worst slacks, from the views of the bui
 were generated from:
 
 .. figures: read_back begin
+
+Computed from ``build/cse`` and the sign-off run in ``build/cse/signoff`` (verdict PASS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - func setup (ps)
+     - func hold (ps)
+     - shift setup (ps)
+     - shift hold (ps)
+   * - SS
+     - 29.8
+     - 30.2
+     - 7288.2
+     - 30.2
+   * - TT
+     - 105.6
+     - 17.9
+     - 7964.8
+     - 17.9
+   * - FF
+     - 146.3
+     - 9.6
+     - 8331.3
+     - 9.6
+
+The least shift slack is 7288.2 ps for setup at SS and 9.6 ps for hold at FF.
 
 .. figures: read_back end
 

@@ -12,78 +12,74 @@ Release 3.0 is a new implementation of the 2.1 function (`ERROR_INFO` and `STATU
 now in the RTL) in the shader core's smaller slot of 27,000 um2. Its outline is a derivative's, set
 from the 2.0 layout's measured figures where the 1.0 outline was set from a starting utilization of
 48%, so it starts at 52.8% (record "Outline of release 3.0"). The pins keep the sequence of names and
-layers delivered at 2.0, at new positions; the abstract and the M9 landing points are new.
+layers delivered at 2.0, at new positions; the abstract and the M9 landing points are new. Since 3.0 the
+ready outputs fall in the first cycle in which the engine is in reset (record "Ready outputs in the first
+cycle of a reset"), and the memory clock buffers on the clock root stand apart.
 
 ![layout](doc/layout_small.png)
 
-Release 3.0 is signed off at both grades. `make signoff RECORD=1` from a clean clone of commit
-48e812f, with an empty HOME and only the installed tools, built the layout, wrote and read back the
-views and ended in **SIGNOFF PASS** for `cse_1200mhz` and `cse` (28 passed each; frozen, antenna,
-rebuilt, levels and faults not applicable, and record not applicable because that run wrote
-`runs/signoff.csv`), with every own step on the final layout passed (record "Release 3.0"). Its final
-DEF is byte-equal to that of our build of the same flow. Commits after 48e812f change documents and
-records only; the README, the records and the integration tables were written from that run.
+The layout of commit 0793c5a (release 3.0 with the reset fix) is signed off at both grades. `make
+signoff RECORD=1` from a clean clone of it, with an empty HOME and only the installed tools, built the
+layout, wrote and read back the views and ended in **SIGNOFF PASS** for `cse_1200mhz` and `cse` (28
+passed each; frozen, antenna, rebuilt, levels and faults not applicable, and record not applicable
+because that run wrote `runs/signoff.csv`), with every own step on the final layout passed. Its final
+DEF is byte-equal to that of our build of the same commit. Commit be2e842 then set the memory clock
+buffers apart; its `make signoff` had not ended when this README was written, so its layout is not
+signed off here. The picture and the integration notes are those of the layout of 0793c5a.
 
 ## Targets and results
 
-Each figure names its run. "Release run" is the clean-clone `make signoff RECORD=1` of 48e812f, whose
-figures are in `runs/signoff.csv`. Figures that rest on the SRAM macros' typical-only views are
+Each figure names its run. "Reset-fix run" is the clean-clone `make signoff RECORD=1` of 0793c5a,
+whose figures are in `runs/signoff.csv`. Figures that rest on the SRAM macros' typical-only views are
 estimates.
 
 | target (specification, limits) | measured | run |
 |---|---|---|
-| die at most 27,000 um2, aspect 1.0 to 1.3 | 150.12 x 179.82 um, 26,994.6 um2, 1.198; core 139.32 x 169.02 um, 64.0% of it used by cells and macros | release run, goals and placement |
-| `core_clk` `func`: 833 ps (`cse_1200mhz`), 943 ps (`cse`); setup at SS with 5% OCV and 28 ps uncertainty | +19.8 ps at SS, +112.7 ps at TT, +152.5 ps at FF at 833 ps; +129.8 ps at SS, +222.7 ps at TT, +262.5 ps at FF at 943 ps | release run, slack |
-| hold at SS and FF with 8 ps uncertainty, and the block's 6 ps floor at FF | +21.6 ps at SS, +17.3 ps at TT, +8.9 ps at FF (833 ps); the same (943 ps) | release run, slack |
-| `shift` at 100 MHz, full scan | setup +7.22 ns at SS, hold +8.9 ps at FF; 16 chains flush on the final netlist | release run; `make final-scan-sim` in it |
-| power at most 100.75 mW (833 ps) and 89.24 mW (943 ps) on the locked workload | 99.73 mW and 88.28 mW (2.1: 100.25 and 88.74) | release run, power and goals |
-| static drop at most 2% per rail, the block's goal 1.0% | 0.749% (VDD, 5.24 mV) at 833 ps, 0.661% (4.63 mV) at 943 ps (estimates) | release run, ir and goals |
-| port budgets west 375, east 470, south 510 ps | met at every corner; headroom per edge in the integration notes | release run, sdc and slack; `make final-integration-figures` |
-| clock tree, port registers within the clocks check's window | latency 244.5 ps, skew 22.6 ps, port registers within 14.2 ps of the mean (window 41.7 ps) at SS | release run, clocks |
-| throughput one register every 2 cycles, save latency at most 7, restore at most 6 | 2.0 and 2.0 cycles a register; latencies 6 and 3 | release run, bench |
-| about 50,000 cells and 18 SRAM macros | 50,764 cells synthesized, 67,361 placed with 525 spare cells and their ties | release run, size |
-| SLVT at most 25% of cells | 4.4% | `make final-vt-share` in the release run |
-| keep-out 20 x 20 um at the northeast corner, only M7 crosses it; M1 to M7 for signals | no cell, macro or pin in it; routing blocked on every other layer; no net above M7 | `make final-check-placement` and routing in the release run |
-| DRC and LVS, router violations | DRC 0 on the deck's windows (73,529 markers of rules that stock blocks break too are not judged); LVS passed; router 0 | release run, drc, lvs, routing |
-| equivalence | final netlist equal to the synthesized one; RTL equal to the final netlist, 119 of 13,453 register next states by random cycles | release run, equiv and rtl |
-| coverage and mutants | lines 100% (1,080), branches 100% (420); mutants 30 of 30 and 20 of 20 | release run |
-| global route without overflow | 0 at the first route and after the repairs (the hold change's first build had 3 edges a track over at the first route, cleared by the repairs) | flow of 48e812f in the release run, global route stage |
-| hold and repair cells | hold 5,381 (467.0 um2), repair 7,928 (673.9 um2); 2.0 had 12,059 (980.9) and 6,485 (801.4) | `make hold-buffers`, `scripts/buffer_counts.py` on the release layout (record "Hold cells at their cause") |
-| pin order | the 2.0 sequence of names and layers on every edge at new positions; swapped pins rejected | `make final-pin-order`, `make test-final-pin-order` |
-| CI near 20 minutes | `make ci` 16 of 16 in 15 min 6 s from a clean clone of a616831 with an empty HOME, beside a `make signoff` run (12 min 56 s at 2504822) | commits a616831, 2504822 |
+| die at most 27,000 um2, aspect 1.0 to 1.3 | 150.12 x 179.82 um, 26,994.6 um2, 1.198; core 139.32 x 169.02 um, 64% of it used by cells and macros | reset-fix run, goals and placement |
+| `core_clk` `func`: 833 ps (`cse_1200mhz`), 943 ps (`cse`); setup at SS with 5% OCV and 28 ps uncertainty | +29.6 ps at SS, +105.0 ps at TT, +146.0 ps at FF at 833 ps; +139.6 ps at SS, +215.0 ps at TT, +256.0 ps at FF at 943 ps | reset-fix run, slack |
+| hold at SS and FF with 8 ps uncertainty, and the block's 6 ps floor at FF | +29.7 ps at SS, +17.4 ps at TT, +7.8 ps at FF (833 ps); the same (943 ps) | reset-fix run, slack |
+| `shift` at 100 MHz, full scan | setup +7.31 ns at SS, hold +7.8 ps at FF; 16 chains flush on the final netlist | reset-fix run; `make final-scan-sim` in it |
+| power at most 100.75 mW (833 ps) and 89.24 mW (943 ps) on the locked workload | 99.70 mW and 88.26 mW (3.0: 99.73 and 88.28) | reset-fix run, power and goals |
+| static drop at most 2% per rail, the block's goal 1.0% | 0.996% (VDD, 6.97 mV) at 833 ps, 0.880% (6.16 mV) at 943 ps, at the memory clock buffers on the clock root (estimates) | reset-fix run, ir and goals |
+| port budgets west 375, east 470, south 510 ps | met at every corner; headroom per edge in the integration notes | reset-fix run, sdc and slack; `make integration-figures` on its build |
+| clock tree, port registers within the clocks check's window | latency 245.7 ps, skew 20.3 ps, port registers within 12.6 ps of the mean (window 41.7 ps) at SS | reset-fix run, clocks |
+| throughput one register every 2 cycles, save latency at most 7, restore at most 6 | 2.0 and 2.0 cycles a register; latencies 6 and 3 | reset-fix run, bench |
+| no port takes a transfer while the engine is in reset | `rr_ready`, `rs_ready` and `cmd_ready` low from L2 through E2 in 83 resets at each granule; 26 held saves taken after the reset, one `cmd_done` each | `make reset-ready` and its self-test in CI |
+| about 50,000 cells and 18 SRAM macros | 50,798 cells synthesized, 525 spare cells with 75 ties in the layout | reset-fix run, size; `make final-spare-cells` |
+| SLVT at most 25% of cells | 5.4% | `make final-vt-share` in the reset-fix run |
+| keep-out 20 x 20 um at the northeast corner, only M7 crosses it; M1 to M7 for signals | no cell, macro or pin in it; routing blocked on every other layer; no net above M7 | `make final-check-placement` and routing in the reset-fix run |
+| DRC and LVS, router violations | DRC 0 on the deck's windows (73,790 markers of rules that stock blocks break too are not judged); LVS passed; router 0 | reset-fix run, drc, lvs, routing |
+| equivalence | final netlist equal to the synthesized one; RTL equal to the final netlist, 119 of 13,453 register next states by 64 random runs of 20,000 cycles | reset-fix run, equiv and rtl |
+| coverage and mutants | lines 100% (1,086), branches 100% (424); mutants 30 of 30 and 20 of 20 | reset-fix run |
+| global route without overflow | 3 tracks over on M2 at two edges near (83, 48) um at the first route, 0 after the repairs | flow of 0793c5a in the reset-fix run, global route stage |
+| hold and repair cells | hold 5,667 (475.8 um2), repair 8,372 (672.8 um2); 3.0 had 5,381 (467.0) and 7,928 (673.9) | `make hold-buffers`, `scripts/buffer_counts.py` on the reset-fix layout |
+| pin order | the 2.0 sequence of names and layers on every edge; swapped pins rejected | `make final-pin-order`, `make test-final-pin-order` in the reset-fix run |
+| CI near 20 minutes | `make ci` 18 of 18 in 14 min 58 s from a clean clone of 0793c5a with an empty HOME, beside a `make signoff` run | commit 0793c5a |
 
 ## Status
 
-Closed in release 3.0:
+Closed since release 3.0:
 
-- The 2.1 function as RTL, with the locked 2.1 bench and model; the metal-only ECO and its
-  configurations left main.
-- The outline of 26,994.6 um2 (record "Outline of release 3.0"): the rule that gives way is the count of
-  nets across the band, recounted on the 2.0 layout; the band takes about 73% of the tracks that the
-  rails and straps leave, where 2.0 took 66%, and routed without overflow or violation.
-- Pins in the delivered sequence at new positions, checked against the 2.0 sequence (review A4).
-- Hold cells cut at their cause (record "Hold cells at their cause"): chains walked along the clock
-  tree's leaves, memory clocks hung higher through buffers of their own, the margin at 10 ps (A3, S3).
-- The global route's gate reads the final routes, not the first route's stale markers.
-- Review findings A1 to A5, B1 to B4 and S1 to S3 with their runs (`doc/design_review.rst`).
-- Views, integration notes, spare table and pictures from the 3.0 layout.
+- Ready outputs in reset: `rr_ready`, `rs_ready` and `cmd_ready` were high in cycle L2, the first cycle
+  in which the engine is in reset, so a command held from L1 was taken and lost. They now clear from
+  the first reset register; the interface specification's Reset and Commands sections say so, and
+  `make reset-ready` with three broken copies of the RTL runs in CI.
+- The `scan_en` setup and hold ranges of the shift models and the read-back slacks of both modes are
+  generated into the integration notes from the build's views, where they had stood from 822c8b1.
 
 Open:
 
-- The plan record and the independent reading of it were written after the first 3.0 layout had been
-  routed, not before any layout as planned; the reading's fixes are in the plan and the record.
-- The static drop rose from 0.58% on the first 3.0 layout to 0.75%: the worst points are the memory
-  clock buffers, several of which stand at one trunk buffer near (56, 83) um. It is within the 1.0%
-  goal and was not spread out.
-- Setup at SS is +19.8 ps at 833 ps, against +40.5 ps at 2.0, and the layout lost 11.5 ps of setup from
-  global to detailed route; repair cells rose in count from 6,485 to 7,928 while their area fell, and
-  neither was traced.
-- The README of 48e812f itself still held place-holders for these figures; the later commits fill them
-  from the release run.
-- `make signoff` from a clean clone of a616831, which compares against the committed
-  `runs/signoff.csv`, gave SIGNOFF PASS for `cse_1200mhz` with record 19 of 19 (29 passed); its `cse`
-  run and own checks had not ended when this README was written, so they are not counted here.
-- The `scan_en` setup and hold figures of the integration notes are from 822c8b1 and were not rerun.
+- The layout of be2e842 (memory clock buffers set apart) has no finished `make signoff` yet; its
+  global-route and routed figures and the drop map are in the record "Memory clock buffers set apart"
+  once it ends. Until then the signed-off layout is that of 0793c5a, whose drop of 0.996% stands at the
+  block's 1.0% goal.
+- A command presented in cycle L0 of a reset is taken in L1 and lost without `cmd_done`, and a
+  register request presented in L0 is acknowledged in L2; the locked bench requires both, and the
+  specification says so.
+- Setup at SS is +29.6 ps at 833 ps, against +40.5 ps at 2.0; the loss from global to detailed route
+  and the rise in repair cells since 2.0 were not traced.
+- The plan record and the independent reading of it for 3.0 were written after the first 3.0 layout had
+  been routed, not before any layout as planned.
 - Carried from 2.1: no sign-off mutant has been drawn on the `STATUS` read line of ERROR_PENDING;
   mutant survivors on unchanged lines without a bench case (record "Survivors of the mutant draws on
   the 2.1 bench"); the hold floor not measured at the core level; tie cells holding up to 16 spare
@@ -99,17 +95,19 @@ Open:
 | 2.0 | 57d8c28 | one layout signed off at 1.2 GHz (833 ps) and at 1.06 GHz (943 ps): a new implementation of the 1.2 RTL, spare cells, the flow's closure settings; outline, pins and LEF as at 1.2 |
 | 2.1 | 8814656 | `STATUS[5]` ERROR_PENDING as a metal-only ECO on the routed 2.0 layout, signed off as `cse_metal_1200mhz` and `cse_metal` |
 | 3.0 | 48e812f | the 2.1 function as RTL, implemented again in a die of 26,994.6 um2 (8% below 2.0's 29,338 um2): new outline, floorplan, pin positions, abstract and supply grid extents, scan chains walked along the clock tree's leaves, memory clocks hung higher on the tree; signed off as `cse_1200mhz` and `cse` |
+| 3.0 with the reset fix | 0793c5a | ready outputs low from cycle L2 of a reset; outline, pins and abstract as at 3.0; signed off as `cse_1200mhz` and `cse` |
 
 Each release rebuilds from a clean clone of its commit with `make signoff`. At 8814656, `make signoff`
 rebuilds 2.1 (the 2.0 flow and the metal-only ECO) and `make signoff-base` the 2.0 layout alone; the
 locks of 2.0 and 1.2 differ, so 1.2 and earlier rebuild only in a clone of their own. The records of
-each release are in `runs/` (records "Release 1.1" to "Release 2.1", and "Release 3.0").
+each release are in `runs/` (records "Release 1.1" to "Release 2.1", "Release 3.0", and "Ready outputs
+in the first cycle of a reset").
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants of `cse_1200mhz`; the flow through placement with its checks; equivalence of the placed netlist to the RTL; the early sign-off run on the placed layout; the placement, SLVT, granule, scan-shift, reset, pin-order, route-overflow, figure and spare-cell checks with their broken cases; two lanes side by side, ending with a line of passed and failed steps |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants of `cse_1200mhz`; the flow through placement with its checks; equivalence of the placed netlist to the RTL; the early sign-off run on the placed layout; the placement, SLVT, granule, scan-shift, four-state reset, reset-ready, pin-order, route-overflow, figure and spare-cell checks with their broken cases; two lanes side by side, ending with a line of passed and failed steps |
 | `make gds` | the flow from RTL to the merged GDS in `build/cse/final`; global route stops the flow while any gcell edge is over capacity |
 | `make signoff` | the release: the flow to GDS, the views, every sign-off check of `signoff/cse_1200mhz.toml` and `signoff/cse.toml`, and the own checks on the final layout, each with a line in `build/cse/signoff_summary.txt`; only SIGNOFF PASS of both passes (`RECORD=1` writes `runs/signoff.csv`) |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDC), each read back by the tool that consumes it |
