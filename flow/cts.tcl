@@ -148,36 +148,6 @@ foreach {iterm climber} $climbers {
     }
     lappend levels $level
 }
-# Taps that share a driver are set out on a grid centred on it, so that their switching current spreads over
-# several rails and straps. Placed on the driver's own spot, 26 of them on the root drew the worst static drop
-# of the block.
-set tap_groups [dict create]
-for {set index 0} {$index < $taps} {incr index} {
-    set tap [$block findInst "memory_clock_tap_$index"]
-    dict lappend tap_groups [[[$tap findITerm A] getNet] getName] $tap
-}
-set units [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-lassign $macro_clock_tap_pitch pitch_x pitch_y
-dict for {name group} $tap_groups {
-    set count [llength $group]
-    set columns [expr {int(ceil(sqrt(2.0 * $count)))}]
-    set rows [expr {int(ceil(double($count) / $columns))}]
-    lassign [[lindex $group 0] getLocation] center_x center_y
-    set index 0
-    foreach tap $group {
-        set column [expr {$index % $columns}]
-        set row [expr {$index / $columns}]
-        set x [expr {$center_x + round(($column - ($columns - 1) / 2.0) * $pitch_x * $units)}]
-        set y [expr {$center_y + round(($row - ($rows - 1) / 2.0) * $pitch_y * $units)}]
-        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$tap getMaster] getWidth])}]
-        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$tap getMaster] getHeight])}]
-        $tap setLocation $x $y
-        incr index
-    }
-}
-estimate_parasitics -placement
-
 puts "CLOCK TREE: [expr {[llength $climbers] / 2}] memory clock pins hung [lsort -integer -unique $levels] levels\
     above the leaves, $taps through clock buffers of their own, aiming at [format %.1f $target] ps at the fast corner"
 

@@ -156,7 +156,6 @@ set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_clock_lead 20.0          ;# ps by which the memories' clock runs ahead of the registers at FF
 set macro_clock_levels 5
 set macro_clock_tap BUFx4_ASAP7_75t_L   ;# small input pin, since several can hang on one trunk net
-set macro_clock_tap_pitch {2.0 1.08}   ;# um between taps of one driver, four rows apart
 set port_register_window 30.0       ;# ps, the clocks check's window on ASAP7
 # The 6 ps hold floor that the block keeps for integration, plus the loss from the last hold repair to sign-off:
 # 2.6 ps at 2.0 (+12.2 ps at global route, +9.6 ps at sign-off at FF), rounded up.
