@@ -211,9 +211,7 @@ location after global placement. Once the clock tree is built, each chain keeps 
 and is walked again leaf by leaf, so that most scan hops join two flops of one clock leaf and need no
 hold buffer. The memories' clock pins are hung on the tree higher up than the registers, each level
 above the first through a clock buffer of its own, so that a memory sees the clock about 20 ps ahead
-of the registers' mean at FF and its 50 ps input hold takes few buffers. The buffers that hang on
-one driver stand on a grid around it, 2 um by four rows apart, since packed beside the clock root they
-set the block's worst static drop (record "Memory clock buffers set apart"). Hold is repaired to a 10 ps
+of the registers' mean at FF and its 50 ps input hold takes few buffers. Hold is repaired to a 10 ps
 margin, the 6 ps that the block keeps at FF for integration plus the 2.6 ps lost at 2.0 from the last
 hold repair to sign-off, rounded up (record "Hold cells at their cause"). Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
 ``cse_clock_gate``, with their test enable on ``scan_en``. They gate every wide register group with a
