@@ -62,3 +62,52 @@ and after, on one scale of 0 to 14 mV, are ``031-drop-VDD-before.png`` and ``031
    * - worst static drop at 833 ps, ``make ir-map`` with the power of 0793c5a
      - 1.00% at the memory clock buffers
      - 0.58% at the memories
+
+Sign-off and outcome
+--------------------
+
+``make signoff RECORD=1`` from a clean clone of be2e842 (empty HOME) built the same final DEF and gave
+SIGNOFF PASS for ``cse_1200mhz`` (28 passed). The drop fell as the map had said, but hold at FF fell under
+the 6 ps that the block keeps for integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cse_1200mhz`` sign-off
+     - 0793c5a
+     - be2e842
+   * - static drop, VDD and VSS
+     - 0.996% (6.97 mV), 0.930%, at the memory clock buffers
+     - 0.540% (3.78 mV), 0.580% (4.06 mV), at the staging memories
+   * - setup at SS
+     - +29.6 ps
+     - +27.5 ps
+   * - hold at FF
+     - +7.8 ps
+     - +2.6 ps
+   * - power
+     - 99.70 mW
+     - 99.77 mW
+   * - clock latency, skew, port registers from the mean
+     - 245.7, 20.3, 12.6 ps
+     - 249.7, 20.6, 12.5 ps
+
+The worst hold path at FF runs into bank 7's write data::
+
+   0.0288 ^ clkbuf_0_core_clk/Y (BUFx12f_ASAP7_75t_L)
+   0.0576 ^ memory_clock_tap_27/Y (BUFx4_ASAP7_75t_L)           43.9 fF, 63 ps slew
+   0.1632 ^ gen_bank[7].u_bank.u_sram.u_write_gate.u_icg/GCLK (ICGx4_ASAP7_75t_L)
+   0.1657 ^ gen_bank[7].u_bank.u_sram.u_macro/wclk
+   0.2223 v gen_bank[7].u_bank.u_sram.u_macro/wdata_in[56]   data arrival, launched at 0.1379
+   0.0026   slack (MET)
+
+On the grid, tap 27 stands farther from that bank's clock gate, and the slower edge at the gate's clock
+pin puts the memory's clock 28 ps behind its write register at FF, where the memories aim 20 ps ahead of
+the registers' mean. The flow's own extraction read +9.4 ps at FF on the routed layout, so its ECO stage,
+which repairs below 6 ps, did nothing.
+
+We kept the layout of 0793c5a, which meets every target, and took the flow back to it (b40daee). The
+``cse`` run of be2e842 was not counted. A next attempt should set the buffers out from their driver
+toward their memories rather than around the driver, or judge each memory's clock arrival at FF after the
+move and let the clock stage climb again, and it needs the hold repair to read the sign-off's parasitics
+at the memory inputs.

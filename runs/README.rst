@@ -327,3 +327,13 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 0
      - 15,103 um2, 64%; 99.70 and 88.26 mW; drop 1.00% and 0.88%
+   * - Memory clock buffers set apart
+     - be2e842
+     - make signoff RECORD=1 in a clean clone: SIGNOFF PASS of cse_1200mhz (28 passed), hold at FF under
+       the block's 6 ps floor; the flow was taken back to 0793c5a, the cse run not counted
+     - +27.5 (833 ps)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 99.77 mW; drop 0.58%; hold cells 5,967

@@ -14,7 +14,7 @@ from the 2.0 layout's measured figures where the 1.0 outline was set from a star
 48%, so it starts at 52.8% (record "Outline of release 3.0"). The pins keep the sequence of names and
 layers delivered at 2.0, at new positions; the abstract and the M9 landing points are new. Since 3.0 the
 ready outputs fall in the first cycle in which the engine is in reset (record "Ready outputs in the first
-cycle of a reset"), and the memory clock buffers on the clock root stand apart.
+cycle of a reset").
 
 ![layout](doc/layout_small.png)
 
@@ -24,8 +24,10 @@ layout, wrote and read back the views and ended in **SIGNOFF PASS** for `cse_120
 passed each; frozen, antenna, rebuilt, levels and faults not applicable, and record not applicable
 because that run wrote `runs/signoff.csv`), with every own step on the final layout passed. Its final
 DEF is byte-equal to that of our build of the same commit. Commit be2e842 then set the memory clock
-buffers apart; its `make signoff` had not ended when this README was written, so its layout is not
-signed off here. The picture and the integration notes are those of the layout of 0793c5a.
+buffers apart, which took the drop to 0.58% but hold at FF to +2.6 ps, under the block's 6 ps floor, so
+b40daee took the flow back (record "Memory clock buffers set apart"). The later commits change documents
+and records only, and their flow builds the layout of 0793c5a again. The picture and the integration
+notes are those of that layout.
 
 ## Targets and results
 
@@ -54,7 +56,7 @@ estimates.
 | global route without overflow | 3 tracks over on M2 at two edges near (83, 48) um at the first route, 0 after the repairs | flow of 0793c5a in the reset-fix run, global route stage |
 | hold and repair cells | hold 5,667 (475.8 um2), repair 8,372 (672.8 um2); 3.0 had 5,381 (467.0) and 7,928 (673.9) | `make hold-buffers`, `scripts/buffer_counts.py` on the reset-fix layout |
 | pin order | the 2.0 sequence of names and layers on every edge; swapped pins rejected | `make final-pin-order`, `make test-final-pin-order` in the reset-fix run |
-| CI near 20 minutes | `make ci` 18 of 18 in 14 min 58 s from a clean clone of 0793c5a with an empty HOME, beside a `make signoff` run | commit 0793c5a |
+| CI near 20 minutes | `make ci` 18 of 18 in 14 min 58 s from a clean clone of 0793c5a with an empty HOME, and in 17 min 27 s at 317b6b5, each beside a `make signoff` run | commits 0793c5a, 317b6b5 |
 
 ## Status
 
@@ -69,15 +71,15 @@ Closed since release 3.0:
 
 Open:
 
-- The layout of be2e842 (memory clock buffers set apart) has no finished `make signoff` yet; its
-  global-route and routed figures and the drop map are in the record "Memory clock buffers set apart"
-  once it ends. Until then the signed-off layout is that of 0793c5a, whose drop of 0.996% stands at the
-  block's 1.0% goal.
+- The static drop of 0.996% at 833 ps stands just under the block's 1.0% goal, at the memory clock
+  buffers packed beside the clock root. Setting them out on a grid around the root (be2e842) gave
+  0.58% at sign-off but cost hold at a memory input (+2.6 ps at FF, floor 6 ps), and was taken back; the
+  record "Memory clock buffers set apart" gives the path and the next attempt.
 - A command presented in cycle L0 of a reset is taken in L1 and lost without `cmd_done`, and a
   register request presented in L0 is acknowledged in L2; the locked bench requires both, and the
   specification says so.
-- Setup at SS is +29.6 ps at 833 ps, against +40.5 ps at 2.0; the loss from global to detailed route
-  and the rise in repair cells since 2.0 were not traced.
+- Setup at SS is +29.6 ps at 833 ps, against +40.5 ps at 2.0, and the rise in repair cells since 2.0
+  (6,485 to 8,372) was not traced.
 - The plan record and the independent reading of it for 3.0 were written after the first 3.0 layout had
   been routed, not before any layout as planned.
 - Carried from 2.1: no sign-off mutant has been drawn on the `STATUS` read line of ERROR_PENDING;
@@ -100,8 +102,8 @@ Open:
 Each release rebuilds from a clean clone of its commit with `make signoff`. At 8814656, `make signoff`
 rebuilds 2.1 (the 2.0 flow and the metal-only ECO) and `make signoff-base` the 2.0 layout alone; the
 locks of 2.0 and 1.2 differ, so 1.2 and earlier rebuild only in a clone of their own. The records of
-each release are in `runs/` (records "Release 1.1" to "Release 2.1", "Release 3.0", and "Ready outputs
-in the first cycle of a reset").
+each release are in `runs/` (records "Release 1.1" to "Release 2.1", "Release 3.0", "Ready outputs in
+the first cycle of a reset" and "Memory clock buffers set apart").
 
 ## Use
 
