@@ -26,7 +26,8 @@ because that run wrote `runs/signoff.csv`), with every own step on the final lay
 DEF is byte-equal to that of our build of the same commit. Commit be2e842 then set the memory clock
 buffers apart, which took the drop to 0.58% but hold at FF to +2.6 ps, under the block's 6 ps floor, so
 b40daee took the flow back (record "Memory clock buffers set apart"). The later commits change documents
-and records only, and their flow builds the layout of 0793c5a again. The picture and the integration
+and records only, and `make gds` at d75cc66 built a final DEF and netlist byte-equal to those of
+0793c5a. The picture and the integration
 notes are those of that layout.
 
 ## Targets and results
