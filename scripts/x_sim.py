@@ -131,7 +131,8 @@ def check(arguments):
         print(f'X-SIM {label} FAIL {reason}')
     if failed:
         sys.exit(1)
-    print(f'X-SIM {label} PASSED {len(CONTROL)} control outputs known from the third edge of reset')
+    print(f'X-SIM {label} PASSED {len(CONTROL)} control outputs known from the third edge of reset, '
+          'ready outputs low from cycle L2 and the other handshakes from L3, through cycle E2')
 
 
 def main():

@@ -8,6 +8,12 @@ module x_sim_tb;
   localparam int FIRST_CHECKED = 3;  // outputs are defined from the third edge of reset on
   localparam int LAST_EDGE = RESET_CYCLES + IDLE_CYCLES;
 
+  // Edge k starts cycle Lk while rst_n is low. The release follows edge RESET_CYCLES, so edge
+  // RESET_CYCLES + 1 is E1 and edge RESET_CYCLES + 2 is E2.
+  localparam int EDGE_L2 = 2;
+  localparam int EDGE_L3 = 3;
+  localparam int EDGE_E2 = RESET_CYCLES + 2;
+
   logic core_clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -75,8 +81,10 @@ module x_sim_tb;
     "rs_ready", "cmd_ready", "cmd_done", "csr_ack", "wb_index", "sv_addr", "csr_rdata", "wb_data",
     "sv_data", "scan_out"};
   localparam bit CONTROL [OUTPUTS] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0};
-  // The Reset section holds these low until the second edge after release.
+  // Low through cycle E2, the ready outputs from cycle L2 and the others from cycle L3
   localparam bit LOW_IN_RESET [OUTPUTS] = '{1, 1, 1, 0, 0, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0};
+  localparam int LOW_FROM [OUTPUTS] = '{EDGE_L2, EDGE_L3, EDGE_L3, 0, 0, EDGE_L2, EDGE_L2, EDGE_L3, EDGE_L3,
+    0, 0, 0, 0, 0, 0};
 
   function automatic logic [511:0] sample(int index);
     case (index)
@@ -117,7 +125,7 @@ module x_sim_tb;
           unknown_samples[index]++;
           if (first_unknown[index] < 0) first_unknown[index] = edge_number;
         end
-        if (LOW_IN_RESET[index] && edge_number >= FIRST_CHECKED && edge_number <= RESET_CYCLES + 1 &&
+        if (LOW_IN_RESET[index] && edge_number >= LOW_FROM[index] && edge_number <= EDGE_E2 &&
             value[0] !== 1'b0)
           high_in_reset[index]++;
       end
