@@ -507,8 +507,8 @@ x-sim-selftest:
 # CONTINUOUS INTEGRATION
 # The test command. Each step runs even when an earlier one failed, and the last line counts them. The checks
 # that read only sources and cases run beside those that build on the flow through placement.
-CI_STEPS := ci-signoff granule-check reset-ready reset-ready-selftest x-sim-selftest test-vt-share \
-    test-route-overflow test-figures \
+CI_STEPS := ci-signoff granule-check reset-ready reset-ready-selftest throughput throughput-selftest x-sim-selftest \
+    test-vt-share test-route-overflow test-figures \
     -- ci-flow ci-early equivalence test-check-placement scan-sim-ci x-sim scan-sim-selftest \
     pin-order-check test-pin-order test-spare-cells
 
@@ -566,6 +566,7 @@ test-pin-order: $(BUILD)/floorplan/done
 include scripts/figures.mk
 include scripts/integration.mk
 include scripts/reset_ready.mk
+include scripts/throughput.mk
 
 # FUNCTIONAL ECO
 include eco/layout.mk
