@@ -1051,4 +1051,6 @@ Peers' obligations
   warp, and orders those reads behind all of the save's stream writes.
 - The save-stream receiver returns at most 64 credits outstanding and none during reset.
 - The register file presents registers in ascending order from 0 and withdraws a pending beat on
-  reset.
+  reset. It presents no beat of a save after the save's last register.
+- For a command whose count is 0 or more than 256, the register file presents no beat and the load
+  path fetches no image.

@@ -150,7 +150,7 @@ port. All ports are synchronous to ``core_clk``.
    * - ``csr_rdata``
      - out
      - 32
-     - read data, valid while ``csr_ack`` is high, 0 otherwise
+     - the read value in the acknowledge of a read, 0 otherwise
    * - ``scan_en``
      - in
      - 1
@@ -202,6 +202,18 @@ does not fit the descriptor macro. All sizes below follow from ``GRANULE``.
      - ``1 + ceil(256 / D)``
      - 19
      - 11
+   * - staging ring
+     - ``64 * U`` words
+     - 2,048 words
+     - 1,024 words
+   * - fill limit of ``rr_ready``
+     - staging ring less ``4 * U`` words
+     - 1,920 words
+     - 960 words
+   * - payload words in a header, at most
+     - ``256 * U``
+     - 8,192
+     - 4,096
    * - table region
      - fixed
      - 2,048 bytes
@@ -215,13 +227,16 @@ does not fit the descriptor macro. All sizes below follow from ``GRANULE``.
      - 34,816 bytes
      - 34,816 bytes
 
-In the rest of this document a word is one unit of ``GRANULE`` bits. Counts of table beats and
-payload beats are given with ``D`` and ``P``, and the other numbers are given at 32.
+In the rest of this document a word is one unit of ``GRANULE`` bits. Sizes that depend on the granule
+are given with ``U``, ``D`` and ``P`` or by the rows of this table, and a figure for one granule says
+which.
 
 Register classes
 ----------------
 
-A register is classed when both of its beats have arrived.
+A register is classed when both of its beats have arrived. The classes look at its ``U`` words. Word
+``P * h + i`` is bits ``[GRANULE*i+GRANULE-1:GRANULE*i]`` of half ``h`` of the register, so at 32 word
+``u`` is lane ``u``, and at 64 it is lanes ``2u`` and ``2u+1``.
 
 .. list-table::
    :header-rows: 1
@@ -233,19 +248,19 @@ A register is classed when both of its beats have arrived.
      - words stored
    * - zero
      - ``2'b00``
-     - every lane is zero
+     - every word is zero
      - 0
      - none
    * - uniform
      - ``2'b01``
-     - every lane equals lane 0, and lane 0 is nonzero
+     - every word equals word 0, and word 0 is nonzero
      - all ones
-     - lane 0, once
+     - word 0, once
    * - packed
      - ``2'b10``
      - any other register
-     - bit ``l`` set when lane ``l`` is nonzero
-     - each nonzero lane, in lane order
+     - bit ``u`` set when word ``u`` is nonzero
+     - each nonzero word, in word order
    * - reserved
      - ``2'b11``
      - never written
@@ -253,9 +268,10 @@ A register is classed when both of its beats have arrived.
      - none
 
 When ``CTRL.RAW`` is set for a save, every register is classed packed with a mask of all ones, so all
-32 words are stored, zero lanes included.
+``U`` words are stored, zero words included.
 
-The descriptor of a register is ``{class[1:0], mask[31:0]}``, 34 bits, the class in the top two bits.
+The descriptor of a register is ``{class[1:0], mask[U-1:0]}``, ``2 + U`` bits, the class in the top two
+bits.
 
 Save area in memory
 -------------------
@@ -276,8 +292,8 @@ and all addresses are 40 bits and wrap at 2^40.
      - payload beat ``k``, for ``k`` from 0 to ``ceil(words / P) - 1``
 
 The payload is the stored words of registers 0 to count-1 in register order, packed without gaps, P
-words to a beat, word ``16 * k + i`` of the payload in bits ``[32*i+31:32*i]`` of beat ``k`` (at 32).
-The unused words of the last beat are zero.
+words to a beat, word ``P * k + i`` of the payload in bits ``[GRANULE*i+GRANULE-1:GRANULE*i]`` of beat
+``k``. The unused words of the last beat are zero.
 
 Table beat ``j`` holds the descriptors of registers ``D * j`` to ``D * j + D - 1``. At 32, register
 ``15 * j + e`` lies in bits ``[34*e+33:34*e]``, and at 64 register ``28 * j + e`` in bits
@@ -329,7 +345,10 @@ and never for two commands in the same cycle. A save is complete when its header
 A restore is complete when its last write-back beat and its last payload beat have both been taken.
 
 A command whose count is 0 or more than 256 is taken, moves no data, sets ``ERROR.BAD_COMMAND`` and
-completes in order.
+completes in order. For such a command the register file presents no beat and the load path fetches no
+image. The engine takes neither. A beat presented for it would be taken by the next save as its own,
+and an image fetched for it would be taken by the next restore, which leaves the restore stream
+misaligned until a reset.
 
 Save
 ----
@@ -338,6 +357,9 @@ During a save the engine raises ``rr_ready`` and takes the register read beats o
 count-1 in ascending order, two beats for each: lanes 0 to 15, then lanes 16 to 31, both with the
 register's number on ``rr_index``. ``rr_ready`` is low whenever no save is taking registers, so the
 register file can present register 0 as soon as the command is taken and wait for the handshake.
+After the save's last register ``rr_ready`` stays low, and a beat presented then is taken by the next
+save, as its own register 0 when its index is 0. The register file presents no beat of a save after
+its last register.
 
 A beat is checked against the number the engine expects next. A beat with another number is
 accepted and dropped, counted in ``STRAY_BEATS`` and flagged in ``ERROR.STRAY_BEAT``, and the engine
@@ -345,15 +367,19 @@ goes on waiting for the expected beat. So a repeated or out-of-order beat change
 index cannot tell the two halves of one register apart, so the register file must withdraw a half
 register that is pending when the engine is reset (see Reset).
 
-The engine sustains one register every 2 cycles for any mix of classes, provided that ``rr_valid``
-is high and credits come back. Throughput is counted from the handshake of register 0's first beat
-to that of the last register's second beat, divided by count.
+Within a save the engine takes one register every 2 cycles for any mix of classes, provided that
+``rr_valid`` is high and credits come back, counted from the handshake of register 0's first beat to
+that of the last register's second beat, divided by count. Between commands the register port waits
+(see Ordering between commands).
 
-The staging ring holds ``rr_ready`` low while its fill is above 1,920 words. For cycle ``t`` of a save
-that owns the ring, the fill ``W(t)`` is the number of words stored for the registers whose second
-beat was taken in cycle ``t-6`` or earlier, less 16 for each of the save's payload beats with
-``sv_valid`` high in cycle ``t+1`` or earlier. ``rr_ready`` is low in every cycle with
-``W(t) > 1920``, and the ring does not hold it low in a cycle with ``W(t) <= 1920``.
+The staging ring holds ``rr_ready`` low while its fill is above the fill limit (see Sizes and the
+packing granule). For cycle ``t`` of a save that owns the ring, the fill ``W(t)`` is the number of words
+stored for the registers whose second beat was taken in cycle ``t-6`` or earlier, less ``P`` for each of
+the save's payload beats with ``sv_valid`` high in cycle ``t+1`` or earlier. ``rr_ready`` is low in
+every cycle in which ``W(t)`` is above the fill limit, and the ring does not hold it low in a cycle in
+which ``W(t)`` is at or below it. ``rr_ready`` may also be low for one cycle after a stray beat, and in
+the first cycle in which it could rise for a save when the ring's previous owner was a save whose
+payload words are not a multiple of ``P``.
 
 The save stream carries the payload beats in order, then the table beats in order, then the header
 beat. One beat is sent for each credit (see Save stream).
@@ -375,9 +401,10 @@ starts a burst at ``sv_addr``; each further beat of the burst lies 64 bytes abov
 idle cycles between its beats.
 
 - Every table beat and the header beat is a burst of one beat.
-- A payload beat is the last of its burst when it is the save's last payload beat, when the next
-  payload beat is not yet complete in the staging ring, or when a table or header beat is waiting.
-  The next payload beat then starts a new burst with its own address.
+- A payload beat is the last of its burst when it is the save's last payload beat or when the next
+  payload beat is not yet complete in the staging ring. Apart from these, where a payload burst ends is
+  free. Once a table or header beat is ready, at most one more payload beat is sent before it, and that
+  beat ends its burst. The next payload beat then starts a new burst with its own address.
 - A save of only zero registers sends no payload beat.
 
 Restore
@@ -390,22 +417,21 @@ payload beats at up to one a cycle. The engine always takes exactly the number o
 that the header gives.
 
 The header is checked against the command. It matches when the format equals ``GRANULE``, the warp
-and the register count equal the command's, the payload words are at most 8,192 and the payload beats
-equal ``ceil(words / 16)``.
+and the register count equal the command's, the payload words are within their limit (see Sizes and
+the packing granule) and the payload beats equal ``ceil(words / P)``.
 
 - On a match, the engine writes back registers 0 to count-1 in ascending order, two beats each, lanes
   0 to 15 then lanes 16 to 31, with the register's number on ``wb_index``. A zero register is written
-  as zeros, a uniform register as its word in every lane, and a packed register with its words in
-  the lanes that its mask names and zeros elsewhere. Once the restore's table is in, it sustains one
-  register every 2 cycles for any class mix, while ``rs_valid`` and ``wb_ready`` are high. The table
-  phase of the next restore does not overlap this one, so back-to-back restores of full packed
-  images of 256 registers take about 3.1 cycles a register.
+  as zeros, a uniform register as word 0 in every word, and a packed register with its words in
+  the words that its mask names and zeros elsewhere. Once the restore's table is in, it writes back
+  one register every 2 cycles for any class mix, while ``rs_valid`` and ``wb_ready`` are high.
 - On a mismatch, the engine sets ``ERROR.HEADER_MISMATCH`` and drops the image: it takes the number of
   table beats that the header's count gives (``ceil(count / D)``, with count as received) and the
   number of payload beats that the header gives, writes back nothing and completes the command. An
   image of another warp or size is thus consumed whole, and the stream stays aligned.
 - A descriptor with the reserved class is written back as a zero register and sets
-  ``ERROR.RESERVED_CLASS``.
+  ``ERROR.RESERVED_CLASS``. Table entries beyond the command's count, and the bits above the last
+  entry of a table beat, are ignored.
 - While it takes the table of a matching header, the engine sums the words that the descriptors of
   registers 0 to count-1 give (the ones of the mask for packed, 1 for uniform, 0 for zero and
   reserved). When this sum differs from the header's payload words, the engine sets
@@ -414,11 +440,12 @@ equal ``ceil(words / 16)``.
   discards the payload beats after them without waiting for room in the ring. It still writes back
   every register 0 to count-1, two beats each, in order, and completes with ``cmd_done``. A register
   whose words all lie within the first ``M`` payload words is written back exactly, and a word beyond
-  them has undefined data. A header of up to 8,192 words never stalls the restore, whatever the table
-  gives, and the next restore is exact.
+  them has undefined data. A matching header never stalls the restore, whatever the table gives, and
+  the next restore is exact.
 
 Restores use the restore stream in command order: a restore takes its header only after the older
-restore has taken its last payload beat.
+restore has taken its last payload beat. No register is written back while the table of a restore
+behind another restore comes in.
 
 A restore of a warp waits while an older save of the same warp is in the engine: ``rs_ready`` stays
 low until that save's ``cmd_done``. The load path must start fetching such an image only after that
@@ -463,6 +490,22 @@ Ordering between commands
    * - expansion against refill
      - a half register is read only when the refill has written all of its words, no earlier than the
        cycle after. The refill never writes over words that the expansion has not read.
+
+The rate of one register every 2 cycles holds within a command only. Over a run of commands, counted
+from the first register beat of the first command to the last register beat of the last, the gaps
+between commands add to it:
+
+- A save's registers start only after the payload of the command before it in the ring has been sent,
+  and a restore's payload only after the payload of a save before it has been sent.
+- A restore behind a restore takes its header and table only after the older restore's last payload
+  beat, one table beat at most every ``D`` cycles, and writes back nothing meanwhile. This gap grows
+  with the count.
+- A third command is taken no earlier than the second cycle after the oldest command's ``cmd_done``,
+  and a save's ``cmd_done`` follows its table and header beats.
+
+A full packed image of 256 registers is also 531 stream beats at 32 (a header, 18 table beats and 512
+payload beats), so a run of such commands on one stream cannot reach 2 cycles a register at one beat a
+cycle.
 
 Latency
 -------
@@ -524,6 +567,23 @@ acknowledge cycle or later. The requester may present the next request in the cy
        pending), ``[15:8]`` credit count. A command is held from the
        cycle after its handshake through the cycle before its ``cmd_done``, one cycle less than it is
        in the engine. A read shows the cycle in which the request is first presented.
+
+       Commands own the staging ring one at a time, in command order, and a command with a bad count
+       never owns it. Between two owners both bits are clear for at least two cycles. Bit 3 rises in
+       the fourth cycle after the save's handshake, or in the third cycle after the last cycle with the
+       previous owner's bit set when that is later. It stays set through the later of the cycle in
+       which the save's last payload beat is on ``sv_valid`` and the ninth cycle after the handshake of
+       its last register's second beat. Bit 4 rises in the cycle in which ``rs_ready`` rises for the
+       restore's first payload beat, or 11 cycles before the first ``wb_valid`` for a matching image
+       without payload beats. It stays set through the later of the cycle after the restore's last
+       write-back beat is taken and the third cycle after its last payload beat is taken. A dropped
+       image without payload beats sets bit 4 for two cycles. The restore's ``cmd_done`` comes two
+       cycles after the last cycle with bit 4 set, or in the cycle after the older command's
+       ``cmd_done`` when that is later.
+
+       The credit count in a read presented in cycle ``P`` is the number of cycles from E0 (see Reset)
+       through ``P-2`` with ``sv_credit`` high, less the number of beats with ``sv_valid`` high in cycle
+       ``P+3`` or earlier.
    * - 0x014
      - ``ERROR``
      - W1C
@@ -540,12 +600,12 @@ acknowledge cycle or later. The requester may present the next request in the cy
      - ``SAVES``
      - RO, write clears
      - 0
-     - saves completed
+     - saves completed, commands with a bad count included
    * - 0x024
      - ``RESTORES``
      - RO, write clears
      - 0
-     - restores completed, dropped images included
+     - restores completed, dropped images and commands with a bad count included
    * - 0x028
      - ``REGISTERS_SAVED``
      - RO, write clears
@@ -566,6 +626,8 @@ acknowledge cycle or later. The requester may present the next request in the cy
      - RO, write clears
      - 0
      - register read beats dropped
+
+Bits that the table does not name read 0 and ignore writes.
 
 Counters are 32 bits and wrap. A counter that is written and counts in the same cycle is cleared. An
 ``ERROR`` bit that is set by hardware in the cycle it is written with 1 stays set.
@@ -688,8 +750,7 @@ engine is in reset from cycle L2 through cycle E1, and out of reset from cycle E
   through the reset, and it is taken once ``CTRL.ENABLE`` is set again and then completes with
   ``cmd_done``.
 - From edge L3 on, ``sv_first``, ``sv_last``, ``sv_addr`` and ``wb_index`` are 0 until the first
-  beat of their port. ``sv_data``, ``wb_data`` and ``csr_rdata`` are qualified by their valid or
-  acknowledge only.
+  beat of their port. ``sv_data`` and ``wb_data`` are qualified by their valid only.
 - A register request first presented in cycle L0 or earlier is served before the reset reaches the
   register port. It is acknowledged in the second cycle after it, in cycle L2 at the latest, and a read
   returns the values from before the reset. A request first presented in any cycle from L1 through E2
