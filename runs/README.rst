@@ -337,3 +337,13 @@ with utilization of the core. Each run has its record beside this table.
      - 0
      - 0
      - 99.77 mW; drop 0.58%; hold cells 5,967
+   * - Sustained throughput over runs of commands
+     - 97227a7
+     - make throughput, RTL simulation at GRANULE 32: twelve runs of commands, none at 2 cycles a
+       register (2.01 to 3.63)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
