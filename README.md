@@ -46,7 +46,8 @@ estimates.
 | static drop at most 2% per rail, the block's goal 1.0% | 0.996% (VDD, 6.97 mV) at 833 ps, 0.880% (6.16 mV) at 943 ps, at the memory clock buffers on the clock root (estimates) | reset-fix run, ir and goals |
 | port budgets west 375, east 470, south 510 ps | met at every corner; headroom per edge in the integration notes | reset-fix run, sdc and slack; `make integration-figures` on its build |
 | clock tree, port registers within the clocks check's window | latency 245.7 ps, skew 20.3 ps, port registers within 12.6 ps of the mean (window 41.7 ps) at SS | reset-fix run, clocks |
-| throughput one register every 2 cycles, save latency at most 7, restore at most 6 | 2.0 and 2.0 cycles a register; latencies 6 and 3 | reset-fix run, bench |
+| throughput one register every 2 cycles sustained in either direction, save latency at most 7, restore at most 6 | within one command 2.0 (save) and 2.0 (restore) cycles a register, latencies 6 and 3; over runs of commands **not met** in any of twelve runs: two commands of 256 registers 2.01 to 2.56 (restore behind restore, full packed, 2.56), four 2.04 to 2.84 (full packed restores 2.84), eight of 16 registers 3.16 (saves) and 3.63 (restores); one full packed restore from its header 3.13 | reset-fix run, bench (inside one command); `make throughput` at 97227a7 (runs of commands) |
+| outputs in reset, four-state from power-up | every handshake output known from the third edge; `rr_ready`, `rs_ready` and `cmd_ready` low from L2, `csr_ack`, `sv_valid`, `wb_valid` and `cmd_done` from L3, through E2, on the RTL and on the final netlist | `make x-sim-rtl` at 24c3d4d; `make final-x-sim` at 24c3d4d on the final netlist of 0793c5a |
 | no port takes a transfer while the engine is in reset | `rr_ready`, `rs_ready` and `cmd_ready` low from L2 through E2 in 83 resets at each granule; 26 held saves taken after the reset, one `cmd_done` each | `make reset-ready` and its self-test in CI |
 | about 50,000 cells and 18 SRAM macros | 50,798 cells synthesized, 525 spare cells with 75 ties in the layout | reset-fix run, size; `make final-spare-cells` |
 | SLVT at most 25% of cells | 5.4% | `make final-vt-share` in the reset-fix run |
@@ -57,7 +58,7 @@ estimates.
 | global route without overflow | 3 tracks over on M2 at two edges near (83, 48) um at the first route, 0 after the repairs | flow of 0793c5a in the reset-fix run, global route stage |
 | hold and repair cells | hold 5,667 (475.8 um2), repair 8,372 (672.8 um2); 3.0 had 5,381 (467.0) and 7,928 (673.9) | `make hold-buffers`, `scripts/buffer_counts.py` on the reset-fix layout |
 | pin order | the 2.0 sequence of names and layers on every edge; swapped pins rejected | `make final-pin-order`, `make test-final-pin-order` in the reset-fix run |
-| CI near 20 minutes | `make ci` 18 of 18 in 14 min 58 s from a clean clone of 0793c5a with an empty HOME, and in 17 min 27 s at 317b6b5, each beside a `make signoff` run | commits 0793c5a, 317b6b5 |
+| CI near 20 minutes | `make ci` 20 of 20 in 14 min 57 s from a clean clone of c81eb4c with an empty HOME, beside a `make signoff` run | commit c81eb4c |
 
 ## Status
 
@@ -68,10 +69,25 @@ Closed since release 3.0:
   the first reset register; the interface specification's Reset and Commands sections say so, and
   `make reset-ready` with three broken copies of the RTL runs in CI.
 - The `scan_en` setup and hold ranges of the shift models and the read-back slacks of both modes are
-  generated into the integration notes from the build's views, where they had stood from 822c8b1.
+  generated into the integration notes from the build's views.
+- The four-state reset run checks the handshake outputs low through cycle E2, the ready outputs from
+  L2 and the others from L3, on the RTL and on the final netlist; a copy of the RTL whose `rs_ready`
+  falls with the unit reset only fails it.
+- The interface specification gives the sizes, classes and descriptor at GRANULE 64, the peers'
+  duties for a command with a bad count and after a save's last register, the cycles of the
+  `STATUS` ring-owner bits and credit count, the burst ends at the ports, `csr_rdata` outside a read's
+  acknowledge, bad commands in the counters, unnamed register bits and table entries beyond the count.
 
 Open:
 
+- Throughput over runs of commands misses one register every 2 cycles in every run measured (2.01 to
+  3.63 cycles a register, table above), each run a row of `signoff/pending` with its figure and cause,
+  checked by `make throughput` in CI. The largest loss is a restore behind a restore, whose header and
+  table come only after the older restore's last payload beat, one table beat every 16 cycles. A
+  full packed image of 256 registers is 531 stream beats, so such runs cannot reach 2 cycles a
+  register at one beat a cycle whatever the engine does (record "Sustained throughput over runs of
+  commands"). The sign-off goals measure inside one command, which is narrower than the requirement's
+  "sustained", so their pass does not close this.
 - The static drop of 0.996% at 833 ps stands just under the block's 1.0% goal, at the memory clock
   buffers packed beside the clock root. Setting them out on a grid around the root (be2e842) gave
   0.58% at sign-off but cost hold at a memory input (+2.6 ps at FF, floor 6 ps), and was taken back; the
@@ -104,17 +120,19 @@ Each release rebuilds from a clean clone of its commit with `make signoff`. At 8
 rebuilds 2.1 (the 2.0 flow and the metal-only ECO) and `make signoff-base` the 2.0 layout alone; the
 locks of 2.0 and 1.2 differ, so 1.2 and earlier rebuild only in a clone of their own. The records of
 each release are in `runs/` (records "Release 1.1" to "Release 2.1", "Release 3.0", "Ready outputs in
-the first cycle of a reset" and "Memory clock buffers set apart").
+the first cycle of a reset", "Memory clock buffers set apart" and "Sustained throughput over runs of
+commands").
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants of `cse_1200mhz`; the flow through placement with its checks; equivalence of the placed netlist to the RTL; the early sign-off run on the placed layout; the placement, SLVT, granule, scan-shift, four-state reset, reset-ready, pin-order, route-overflow, figure and spare-cell checks with their broken cases; two lanes side by side, ending with a line of passed and failed steps |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants of `cse_1200mhz`; the flow through placement with its checks; equivalence of the placed netlist to the RTL; the early sign-off run on the placed layout; the placement, SLVT, granule, scan-shift, four-state reset, reset-ready, throughput, pin-order, route-overflow, figure and spare-cell checks with their broken cases; two lanes side by side, ending with a line of passed and failed steps |
 | `make gds` | the flow from RTL to the merged GDS in `build/cse/final`; global route stops the flow while any gcell edge is over capacity |
 | `make signoff` | the release: the flow to GDS, the views, every sign-off check of `signoff/cse_1200mhz.toml` and `signoff/cse.toml`, and the own checks on the final layout, each with a line in `build/cse/signoff_summary.txt`; only SIGNOFF PASS of both passes (`RECORD=1` writes `runs/signoff.csv`) |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDC), each read back by the tool that consumes it |
 | `make signoff-run-NAME` | one full sign-off run of configuration NAME on the built layout (`RECORD=1` records its figures) |
+| `make throughput` | the sustained throughput of twelve runs of commands against one register every 2 cycles, each miss required to have its row in `signoff/pending`; `make throughput-selftest` feeds the check seven bad inputs |
 | `make final-checks` | the own checks on an existing final layout: scan shift through all 16 chains and the four-state reset run on the final netlist, SLVT share, floorplan and scan check, pin order against the delivered sequence, spare cells, the README and integration figures, and the view read-back tests |
 | `make hold-buffers HOLD_STAGE=STAGE` | hold cells of a stage by class (scan, flop to inverter, buffer to data, input port, memory input, other) with their area |
 | `make ir-map` | maps of the static drop of both rails on a build, with its sign-off run's power |
@@ -140,7 +158,7 @@ configurations one after the other.
 | `eco/` | the functional ECO stage |
 | `tools/` | everything specific to the four main tools |
 | `scripts/` | the project's own checks and the flow's small programs |
-| `signoff/` | the sign-off configurations and their locked limits |
+| `signoff/` | the sign-off configurations, their locked limits and the pending list |
 | `doc/` | plan, interface specification, review table, integration notes, pin order and sequence, pictures |
 | `runs/` | the table of runs, the record of each run that decided something, `signoff.csv` |
 | `tests/` | inputs of the own checks, among them the broken cases they must reject, and the property harness |
