@@ -347,3 +347,13 @@ with utilization of the core. Each run has its record beside this table.
      - 
      - 
      - 
+   * - Sign-off of f626406
+     - f626406
+     - make signoff RECORD=1 in a clean clone, empty HOME: SIGNOFF PASS of cse_1200mhz and cse (28 passed
+       each), 14 of 14 steps; final DEF and netlist byte-equal to those of 0793c5a
+     - +29.6 (833 ps)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 15,103 um2, 64%; 99.70 and 88.26 mW; drop 1.00% and 0.88%

@@ -18,56 +18,54 @@ cycle of a reset").
 
 ![layout](doc/layout_small.png)
 
-The layout of commit 0793c5a (release 3.0 with the reset fix) is signed off at both grades. `make
-signoff RECORD=1` from a clean clone of it, with an empty HOME and only the installed tools, built the
-layout, wrote and read back the views and ended in **SIGNOFF PASS** for `cse_1200mhz` and `cse` (28
-passed each; frozen, antenna, rebuilt, levels and faults not applicable, and record not applicable
-because that run wrote `runs/signoff.csv`), with every own step on the final layout passed. Its final
-DEF is byte-equal to that of our build of the same commit. Commit be2e842 then set the memory clock
-buffers apart, which took the drop to 0.58% but hold at FF to +2.6 ps, under the block's 6 ps floor, so
-b40daee took the flow back (record "Memory clock buffers set apart"). The later commits change documents
-and records only, and `make gds` at d75cc66 built a final DEF and netlist byte-equal to those of
-0793c5a. The picture and the integration
-notes are those of that layout.
+The layout of commit 0793c5a (release 3.0 with the reset fix) is the signed-off one, and the flow of
+every later commit rebuilds it byte for byte. `make signoff RECORD=1` from a clean clone of f626406, with
+an empty HOME and only the installed tools, built the layout, wrote and read back the views and ended in
+**SIGNOFF PASS** for `cse_1200mhz` and `cse` (28 passed each; frozen, antenna, rebuilt, levels and
+faults not applicable, and record not applicable because that run wrote `runs/signoff.csv`), with all
+14 steps passed, the own checks on the final layout among them. Its final DEF and netlist are
+byte-equal to those of the clean-clone sign-off of 0793c5a, and its figures equal that run's. The
+commits after f626406 change the own checks, the documents, the records and `signoff/pending`, and no
+RTL, constraint or flow file. The picture and the integration notes are those of that layout.
 
 ## Targets and results
 
-Each figure names its run. "Reset-fix run" is the clean-clone `make signoff RECORD=1` of 0793c5a,
+Each figure names its run. "Sign-off run" is the clean-clone `make signoff RECORD=1` of f626406,
 whose figures are in `runs/signoff.csv`. Figures that rest on the SRAM macros' typical-only views are
 estimates.
 
 | target (specification, limits) | measured | run |
 |---|---|---|
-| die at most 27,000 um2, aspect 1.0 to 1.3 | 150.12 x 179.82 um, 26,994.6 um2, 1.198; core 139.32 x 169.02 um, 64% of it used by cells and macros | reset-fix run, goals and placement |
-| `core_clk` `func`: 833 ps (`cse_1200mhz`), 943 ps (`cse`); setup at SS with 5% OCV and 28 ps uncertainty | +29.6 ps at SS, +105.0 ps at TT, +146.0 ps at FF at 833 ps; +139.6 ps at SS, +215.0 ps at TT, +256.0 ps at FF at 943 ps | reset-fix run, slack |
-| hold at SS and FF with 8 ps uncertainty, and the block's 6 ps floor at FF | +29.7 ps at SS, +17.4 ps at TT, +7.8 ps at FF (833 ps); the same (943 ps) | reset-fix run, slack |
-| `shift` at 100 MHz, full scan | setup +7.31 ns at SS, hold +7.8 ps at FF; 16 chains flush on the final netlist | reset-fix run; `make final-scan-sim` in it |
-| power at most 100.75 mW (833 ps) and 89.24 mW (943 ps) on the locked workload | 99.70 mW and 88.26 mW (3.0: 99.73 and 88.28) | reset-fix run, power and goals |
-| static drop at most 2% per rail, the block's goal 1.0% | 0.996% (VDD, 6.97 mV) at 833 ps, 0.880% (6.16 mV) at 943 ps, at the memory clock buffers on the clock root (estimates) | reset-fix run, ir and goals |
-| port budgets west 375, east 470, south 510 ps | met at every corner; headroom per edge in the integration notes | reset-fix run, sdc and slack; `make integration-figures` on its build |
-| clock tree, port registers within the clocks check's window | latency 245.7 ps, skew 20.3 ps, port registers within 12.6 ps of the mean (window 41.7 ps) at SS | reset-fix run, clocks |
-| throughput one register every 2 cycles sustained in either direction, save latency at most 7, restore at most 6 | within one command 2.0 (save) and 2.0 (restore) cycles a register, latencies 6 and 3; over runs of commands **not met** in any of twelve runs: two commands of 256 registers 2.01 to 2.56 (restore behind restore, full packed, 2.56), four 2.04 to 2.84 (full packed restores 2.84), eight of 16 registers 3.16 (saves) and 3.63 (restores); one full packed restore from its header 3.13 | reset-fix run, bench (inside one command); `make throughput` at 97227a7 (runs of commands) |
+| die at most 27,000 um2, aspect 1.0 to 1.3 | 150.12 x 179.82 um, 26,994.6 um2, 1.198; core 139.32 x 169.02 um, 64% of it used by cells and macros | sign-off run, goals and placement |
+| `core_clk` `func`: 833 ps (`cse_1200mhz`), 943 ps (`cse`); setup at SS with 5% OCV and 28 ps uncertainty | +29.6 ps at SS, +105.0 ps at TT, +146.0 ps at FF at 833 ps; +139.6 ps at SS, +215.0 ps at TT, +256.0 ps at FF at 943 ps | sign-off run, slack |
+| hold at SS and FF with 8 ps uncertainty, and the block's 6 ps floor at FF | +29.7 ps at SS, +17.4 ps at TT, +7.8 ps at FF (833 ps); the same (943 ps) | sign-off run, slack |
+| `shift` at 100 MHz, full scan | setup +7.31 ns at SS, hold +7.8 ps at FF; 16 chains flush on the final netlist | sign-off run; `make final-scan-sim` in it |
+| power at most 100.75 mW (833 ps) and 89.24 mW (943 ps) on the locked workload | 99.70 mW and 88.26 mW (3.0: 99.73 and 88.28) | sign-off run, power and goals |
+| static drop at most 2% per rail, the block's goal 1.0% | 0.996% (VDD, 6.97 mV) at 833 ps, 0.880% (6.16 mV) at 943 ps, at the memory clock buffers on the clock root (estimates) | sign-off run, ir and goals |
+| port budgets west 375, east 470, south 510 ps | met at every corner; headroom per edge in the integration notes | sign-off run, sdc and slack; `make integration-figures` on its build |
+| clock tree, port registers within the clocks check's window | latency 245.7 ps, skew 20.3 ps, port registers within 12.6 ps of the mean (window 41.7 ps) at SS | sign-off run, clocks |
+| throughput one register every 2 cycles sustained in either direction, save latency at most 7, restore at most 6 | within one command 2.0 (save) and 2.0 (restore) cycles a register, latencies 6 and 3; over runs of commands **not met** in any of twelve runs: two commands of 256 registers 2.01 to 2.56 (restore behind restore, full packed, 2.56), four 2.04 to 2.84 (full packed restores 2.84), eight of 16 registers 3.16 (saves) and 3.63 (restores); one full packed restore from its header 3.13 | sign-off run, bench (inside one command); `make throughput` at 97227a7 (runs of commands) |
 | outputs in reset, four-state from power-up | every handshake output known from the third edge; `rr_ready`, `rs_ready` and `cmd_ready` low from L2, `csr_ack`, `sv_valid`, `wb_valid` and `cmd_done` from L3, through E2, on the RTL and on the final netlist | `make x-sim-rtl` at 24c3d4d; `make final-x-sim` at 24c3d4d on the final netlist of 0793c5a |
 | no port takes a transfer while the engine is in reset | `rr_ready`, `rs_ready` and `cmd_ready` low from L2 through E2 in 83 resets at each granule; 26 held saves taken after the reset, one `cmd_done` each | `make reset-ready` and its self-test in CI |
-| about 50,000 cells and 18 SRAM macros | 50,798 cells synthesized, 525 spare cells with 75 ties in the layout | reset-fix run, size; `make final-spare-cells` |
-| SLVT at most 25% of cells | 5.4% | `make final-vt-share` in the reset-fix run |
-| keep-out 20 x 20 um at the northeast corner, only M7 crosses it; M1 to M7 for signals | no cell, macro or pin in it; routing blocked on every other layer; no net above M7 | `make final-check-placement` and routing in the reset-fix run |
-| DRC and LVS, router violations | DRC 0 on the deck's windows (73,790 markers of rules that stock blocks break too are not judged); LVS passed; router 0 | reset-fix run, drc, lvs, routing |
-| equivalence | final netlist equal to the synthesized one; RTL equal to the final netlist, 119 of 13,453 register next states by 64 random runs of 20,000 cycles | reset-fix run, equiv and rtl |
-| coverage and mutants | lines 100% (1,086), branches 100% (424); mutants 30 of 30 and 20 of 20 | reset-fix run |
-| global route without overflow | 3 tracks over on M2 at two edges near (83, 48) um at the first route, 0 after the repairs | flow of 0793c5a in the reset-fix run, global route stage |
-| hold and repair cells | hold 5,667 (475.8 um2), repair 8,372 (672.8 um2); 3.0 had 5,381 (467.0) and 7,928 (673.9) | `make hold-buffers`, `scripts/buffer_counts.py` on the reset-fix layout |
-| pin order | the 2.0 sequence of names and layers on every edge; swapped pins rejected | `make final-pin-order`, `make test-final-pin-order` in the reset-fix run |
+| about 50,000 cells and 18 SRAM macros | 50,798 cells synthesized, 525 spare cells with 75 ties in the layout | sign-off run, size; `make final-spare-cells` |
+| SLVT at most 25% of cells | 5.4% | `make final-vt-share` in the sign-off run |
+| keep-out 20 x 20 um at the northeast corner, only M7 crosses it; M1 to M7 for signals | no cell, macro or pin in it; routing blocked on every other layer; no net above M7 | `make final-check-placement` and routing in the sign-off run |
+| DRC and LVS, router violations | DRC 0 on the deck's windows (73,790 markers of rules that stock blocks break too are not judged); LVS passed; router 0 | sign-off run, drc, lvs, routing |
+| equivalence | final netlist equal to the synthesized one; RTL equal to the final netlist, 119 of 13,453 register next states by 64 random runs of 20,000 cycles | sign-off run, equiv and rtl |
+| coverage and mutants | lines 100% (1,086), branches 100% (424); mutants 30 of 30 and 20 of 20 | sign-off run |
+| global route without overflow | 3 tracks over on M2 at two edges near (83, 48) um at the first route, 0 after the repairs | flow of f626406 in the sign-off run, global route stage |
+| hold and repair cells | hold 5,667 (475.8 um2), repair 8,372 (672.8 um2); 3.0 had 5,381 (467.0) and 7,928 (673.9) | `make hold-buffers`, `scripts/buffer_counts.py` on the signed-off layout |
+| pin order | the 2.0 sequence of names and layers on every edge; swapped pins rejected | `make final-pin-order`, `make test-final-pin-order` in the sign-off run |
 | CI near 20 minutes | `make ci` 20 of 20 in 14 min 57 s from a clean clone of c81eb4c with an empty HOME, beside a `make signoff` run | commit c81eb4c |
 
 ## Status
 
 Closed since release 3.0:
 
-- Ready outputs in reset: `rr_ready`, `rs_ready` and `cmd_ready` were high in cycle L2, the first cycle
-  in which the engine is in reset, so a command held from L1 was taken and lost. They now clear from
-  the first reset register; the interface specification's Reset and Commands sections say so, and
-  `make reset-ready` with three broken copies of the RTL runs in CI.
+- Ready outputs in reset: `rr_ready`, `rs_ready` and `cmd_ready` clear from the first reset register,
+  so they are low from cycle L2, the first cycle in which the engine is in reset, through E2, and a
+  command held from L1 is taken after the reset. The interface specification's Reset and Commands
+  sections say so, and `make reset-ready` with three broken copies of the RTL runs in CI.
 - The `scan_en` setup and hold ranges of the shift models and the read-back slacks of both modes are
   generated into the integration notes from the build's views.
 - The four-state reset run checks the handshake outputs low through cycle E2, the ready outputs from
@@ -88,6 +86,9 @@ Open:
   register at one beat a cycle whatever the engine does (record "Sustained throughput over runs of
   commands"). The sign-off goals measure inside one command, which is narrower than the requirement's
   "sustained", so their pass does not close this.
+- When the ring's previous owner was a save whose payload words are not a multiple of P, `rr_ready`
+  rises one cycle later for the next save than it otherwise would. The specification states it, and
+  the throughput figures above include it; it was found by reading the RTL and a throwaway simulation.
 - The static drop of 0.996% at 833 ps stands just under the block's 1.0% goal, at the memory clock
   buffers packed beside the clock root. Setting them out on a grid around the root (be2e842) gave
   0.58% at sign-off but cost hold at a memory input (+2.6 ps at FF, floor 6 ps), and was taken back; the
