@@ -444,8 +444,8 @@ the packing granule) and the payload beats equal ``ceil(words / P)``.
   the next restore is exact.
 
 Restores use the restore stream in command order: a restore takes its header only after the older
-restore has taken its last payload beat. No register is written back while the table of a restore
-behind another restore comes in.
+restore has taken its last payload beat. A restore writes back none of its registers until its whole
+table is in. The older restore's write-backs may go on while the table of a restore behind it comes in.
 
 A restore of a warp waits while an older save of the same warp is in the engine: ``rs_ready`` stays
 low until that save's ``cmd_done``. The load path must start fetching such an image only after that
@@ -498,8 +498,8 @@ between commands add to it:
 - A save's registers start only after the payload of the command before it in the ring has been sent,
   and a restore's payload only after the payload of a save before it has been sent.
 - A restore behind a restore takes its header and table only after the older restore's last payload
-  beat, one table beat at most every ``D`` cycles, and writes back nothing meanwhile. This gap grows
-  with the count.
+  beat, one table beat at most every ``D`` cycles, and writes back none of its registers meanwhile.
+  This gap grows with the count.
 - A third command is taken no earlier than the second cycle after the oldest command's ``cmd_done``,
   and a save's ``cmd_done`` follows its table and header beats.
 
