@@ -29,7 +29,7 @@ CASES = {
 RESULT = re.compile(r'^THROUGHPUT granule (\d+) case (\S+) registers (\d+) cycles (\d+) per_register (\d+\.\d\d)$')
 STATUS = re.compile(r'^THROUGHPUT STATUS (\S+)$')
 END = 'THROUGHPUT END'
-ROW = re.compile(r'^cse[^:\s]*:throughput(?::(\S*))?$')
+ROW = re.compile(r'^throughput(?:_(\S*))?$')
 
 
 def fail(message):
@@ -80,7 +80,7 @@ def read_log(path):
     return log
 
 
-# Rows keyed cse*:throughput:CASE, in the format of the sign-off pending list
+# Rows keyed throughput_CASE: a project key, without a colon, in the pending list of the sign-off
 def read_pending(path):
     rows = []
     for number, line in enumerate(Path(path).read_text(errors='replace').splitlines(), 1):
@@ -187,7 +187,7 @@ def selftest(arguments):
         sys.exit(1)
     log_lines = log_path.read_text(errors='replace').splitlines()
     figures = verdicts(read_log(log_path))
-    rows = [f'cse*:throughput:{case}  {figure:.2f} cycles a register over {REQUIREMENT:.2f}'
+    rows = [f'throughput_{case}  {figure:.2f} cycles a register over {REQUIREMENT:.2f}'
             for case, (figure, meets) in figures.items() if not meets]
     pending = work / 'pending'
     pending.write_text(''.join(f'{row}\n' for row in rows))
