@@ -7,10 +7,12 @@ Implementation plan.
 
 The block is delivered as release 3.0, a new layout of the release 2.1 function in the shader core's
 smaller slot, with one fix at the ports since (section Reset fix). The figures below come from the
-layout of commit 0793c5a, which carries that fix. It is signed off with ``core_clk`` at 833 ps (the 1.2 GHz grade, configuration
-``cse_1200mhz``) and at 943 ps (1.06 GHz, configuration ``cse``), both on the one layout. ``ID`` reads
-the same on every release. The timing models and constraints of mode ``func`` are written at 833 ps,
-and every figure below is at that period unless it names the 1.06 GHz grade.
+layout of commit 0793c5a, which carries that fix. The sign-off command passes on it with ``core_clk``
+at 833 ps (the 1.2 GHz grade, configuration ``cse_1200mhz``) and at 943 ps (1.06 GHz, configuration
+``cse``), both on the one layout. The block is not signed off: over runs of commands it misses the
+rate of one register every 2 cycles (Interface specification, section Ordering between commands).
+``ID`` reads the same on every release. The timing models and constraints of mode ``func`` are written
+at 833 ps, and every figure below is at that period unless it names the 1.06 GHz grade.
 
 Reset fix
 ---------

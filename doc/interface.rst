@@ -171,9 +171,9 @@ handshake.
 Sizes and the packing granule
 -----------------------------
 
-The RTL parameter ``GRANULE`` is the packing unit in bits. The design is built and signed off at
-``GRANULE = 32``. The value 64 is also accepted, and 16 is rejected at elaboration because its descriptor
-does not fit the descriptor macro. All sizes below follow from ``GRANULE``.
+The RTL parameter ``GRANULE`` is the packing unit in bits. The design is built and taken through sign-off
+at ``GRANULE = 32``. The value 64 is also accepted, and 16 is rejected at elaboration because its
+descriptor does not fit the descriptor macro. All sizes below follow from ``GRANULE``.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ compressed form and then restores the incoming warp's registers, in register ord
 the ports is given in the Interface specification. This plan gives the units, the pipelines, the
 memories, the clocking and the floorplan, with the sizes and margins that follow from them.
 
-The block is one level, implemented flat on ASAP7. It is signed off at 1.06 GHz (``core_clk``, 943 ps),
+The block is one level, implemented flat on ASAP7. Its sign-off is at 1.06 GHz (``core_clk``, 943 ps),
 the specification's clock, and from release 2.0 also at 1.2 GHz (833 ps), the shader core's fast bin,
 with one layout for both grades. It holds about
 50,000 standard cells and 18 SRAM macros.

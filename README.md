@@ -18,15 +18,19 @@ cycle of a reset").
 
 ![layout](doc/layout_small.png)
 
-The layout of commit 0793c5a (release 3.0 with the reset fix) is the signed-off one, and the flow of
-every later commit rebuilds it byte for byte. `make signoff RECORD=1` from a clean clone of f626406, with
-an empty HOME and only the installed tools, built the layout, wrote and read back the views and ended in
-**SIGNOFF PASS** for `cse_1200mhz` and `cse` (28 passed each; frozen, antenna, rebuilt, levels and
-faults not applicable, and record not applicable because that run wrote `runs/signoff.csv`), with all
-14 steps passed, the own checks on the final layout among them. Its final DEF and netlist are
-byte-equal to those of the clean-clone sign-off of 0793c5a, and its figures equal that run's. The
-commits after f626406 change the own checks, the documents, the records and `signoff/pending`, and no
-RTL, constraint or flow file. The picture and the integration notes are those of that layout.
+**The design is not signed off while the throughput miss stands.** The sign-off command passes on the
+layout of commit 0793c5a (release 3.0 with the reset fix), and the project's own throughput check
+lists the miss of one register every 2 cycles over runs of commands (`signoff/pending`, section Status).
+
+The flow of every commit since 0793c5a rebuilds its layout byte for byte. `make signoff RECORD=1` from a
+clean clone of f626406, with an empty HOME and only the installed tools, built the layout, wrote and
+read back the views and ended in **SIGNOFF PASS** for `cse_1200mhz` and `cse` (28 passed each; frozen,
+antenna, rebuilt, levels and faults not applicable, and record not applicable because that run wrote
+`runs/signoff.csv`), with all 14 steps passed, the own checks on the final layout among them. Its final
+DEF and netlist are byte-equal to those of the clean-clone sign-off of 0793c5a, and its figures equal
+that run's. The commits after f626406 change the own checks, the documents, the records and
+`signoff/pending`, and no RTL, constraint or flow file. The picture and the integration notes are those
+of that layout.
 
 ## Targets and results
 
@@ -54,7 +58,7 @@ estimates.
 | equivalence | final netlist equal to the synthesized one; RTL equal to the final netlist, 119 of 13,453 register next states by 64 random runs of 20,000 cycles | sign-off run, equiv and rtl |
 | coverage and mutants | lines 100% (1,086), branches 100% (424); mutants 30 of 30 and 20 of 20 | sign-off run |
 | global route without overflow | 3 tracks over on M2 at two edges near (83, 48) um at the first route, 0 after the repairs | flow of f626406 in the sign-off run, global route stage |
-| hold and repair cells | hold 5,667 (475.8 um2), repair 8,372 (672.8 um2); 3.0 had 5,381 (467.0) and 7,928 (673.9) | `make hold-buffers`, `scripts/buffer_counts.py` on the signed-off layout |
+| hold and repair cells | hold 5,667 (475.8 um2), repair 8,372 (672.8 um2); 3.0 had 5,381 (467.0) and 7,928 (673.9) | `make hold-buffers`, `scripts/buffer_counts.py` on the layout of 0793c5a |
 | pin order | the 2.0 sequence of names and layers on every edge; swapped pins rejected | `make final-pin-order`, `make test-final-pin-order` in the sign-off run |
 | CI near 20 minutes | `make ci` 20 of 20 in 14 min 57 s from a clean clone of c81eb4c beside a `make signoff` run, and in 15 min 48 s at 9fe07ad, each with an empty HOME | commits c81eb4c, 9fe07ad |
 
@@ -75,6 +79,10 @@ Closed since release 3.0:
   duties for a command with a bad count and after a save's last register, the cycles of the
   `STATUS` ring-owner bits and credit count, the burst ends at the ports, `csr_rdata` outside a read's
   acknowledge, bad commands in the counters, unnamed register bits and table entries beyond the count.
+  Its Restore section says that a restore writes back none of its registers until its table is in,
+  while the older restore's write-backs may go on.
+- The throughput rows of `signoff/pending` are keyed `throughput_CASE`, a project key without a colon,
+  and the throughput check reads that form.
 
 Open:
 
@@ -86,6 +94,7 @@ Open:
   register at one beat a cycle whatever the engine does (record "Sustained throughput over runs of
   commands"). The sign-off goals measure inside one command, which is narrower than the requirement's
   "sustained", so their pass does not close this.
+- `make signoff` does not run the throughput check; CI runs it on every landing.
 - When the ring's previous owner was a save whose payload words are not a multiple of P, `rr_ready`
   rises one cycle later for the next save than it otherwise would. The specification states it, and
   the throughput figures above include it; it was found by reading the RTL and a throwaway simulation.
@@ -109,13 +118,13 @@ Open:
 
 | release | commit | what changed |
 |---|---|---|
-| 1.0 | 9a07139 | first signed-off layout at the frozen outline and pin order, with the review's fixes |
+| 1.0 | 9a07139 | first layout with SIGNOFF PASS at the frozen outline and pin order, with the review's fixes |
 | 1.1 | 506465e | supply grid for a static drop of 0.57% (1.97% at 1.0), hold repair to 6 ps on the routed layout, `shift` timing models; RTL, constraints, outline, pin order and M9 straps as at 1.0 |
 | 1.2 | e0ab08a | `ERROR_INFO` at 0x018 as a functional ECO on the routed 1.1 layout, with its own sign-off configuration `cse_eco`; outline, pins and LEF as at 1.1 |
-| 2.0 | 57d8c28 | one layout signed off at 1.2 GHz (833 ps) and at 1.06 GHz (943 ps): a new implementation of the 1.2 RTL, spare cells, the flow's closure settings; outline, pins and LEF as at 1.2 |
-| 2.1 | 8814656 | `STATUS[5]` ERROR_PENDING as a metal-only ECO on the routed 2.0 layout, signed off as `cse_metal_1200mhz` and `cse_metal` |
-| 3.0 | 48e812f | the 2.1 function as RTL, implemented again in a die of 26,994.6 um2 (8% below 2.0's 29,338 um2): new outline, floorplan, pin positions, abstract and supply grid extents, scan chains walked along the clock tree's leaves, memory clocks hung higher on the tree; signed off as `cse_1200mhz` and `cse` |
-| 3.0 with the reset fix | 0793c5a | ready outputs low from cycle L2 of a reset; outline, pins and abstract as at 3.0; signed off as `cse_1200mhz` and `cse` |
+| 2.0 | 57d8c28 | one layout with SIGNOFF PASS at 1.2 GHz (833 ps) and at 1.06 GHz (943 ps): a new implementation of the 1.2 RTL, spare cells, the flow's closure settings; outline, pins and LEF as at 1.2 |
+| 2.1 | 8814656 | `STATUS[5]` ERROR_PENDING as a metal-only ECO on the routed 2.0 layout, SIGNOFF PASS as `cse_metal_1200mhz` and `cse_metal` |
+| 3.0 | 48e812f | the 2.1 function as RTL, implemented again in a die of 26,994.6 um2 (8% below 2.0's 29,338 um2): new outline, floorplan, pin positions, abstract and supply grid extents, scan chains walked along the clock tree's leaves, memory clocks hung higher on the tree; SIGNOFF PASS as `cse_1200mhz` and `cse` |
+| 3.0 with the reset fix | 0793c5a | ready outputs low from cycle L2 of a reset; outline, pins and abstract as at 3.0; SIGNOFF PASS as `cse_1200mhz` and `cse` |
 
 Each release rebuilds from a clean clone of its commit with `make signoff`. At 8814656, `make signoff`
 rebuilds 2.1 (the 2.0 flow and the metal-only ECO) and `make signoff-base` the 2.0 layout alone; the
