@@ -60,7 +60,7 @@ estimates.
 | global route without overflow | 3 tracks over on M2 at two edges near (83, 48) um at the first route, 0 after the repairs | flow of f626406 in the sign-off run, global route stage |
 | hold and repair cells | hold 5,667 (475.8 um2), repair 8,372 (672.8 um2); 3.0 had 5,381 (467.0) and 7,928 (673.9) | `make hold-buffers`, `scripts/buffer_counts.py` on the layout of 0793c5a |
 | pin order | the 2.0 sequence of names and layers on every edge; swapped pins rejected | `make final-pin-order`, `make test-final-pin-order` in the sign-off run |
-| CI near 20 minutes | `make ci` 20 of 20 in 14 min 57 s from a clean clone of c81eb4c beside a `make signoff` run, and in 15 min 48 s at 9fe07ad, each with an empty HOME | commits c81eb4c, 9fe07ad |
+| CI near 20 minutes | `make ci` 20 of 20 in 14 min 53 s from a clean clone of f945773 with an empty HOME; 14 min 57 s at c81eb4c beside a `make signoff` run | commits f945773, c81eb4c |
 
 ## Status
 
